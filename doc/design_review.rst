@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again later from the plan and the requirements alone. Each finding below is a case that failed on the plan as written. The fix is in the specification, and the last column names the bench run or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - EHT 20 MHz OFDMA at MCS 3 with three users (36 + 54 + 32 steps in 208): a slicer without the user count cuts the third user as a 54-step block ending in padding, so the user is lost whenever padding is 22 steps or more (HE 21)
+     - high
+     - blocks are cut at nominal spacing and user blocks wait for the content channel's count, which gives the last block's length and marks padding blocks
+     - ``formats`` and ``review`` runs: 1, 3 and 5 users per content channel, padding of 22 steps or more, HE and EHT
+   * - R2
+     - with two fixed slots per queue, a 104-step symbol touches three blocks in 13 of 14 symbols at EHT 320 MHz MCS 3, and ingress falls to about 1,040 steps per 1,000 cycles
+     - high
+     - 128 two-row slots in one pool with a free list; a queue owns only the slot it fills
+     - ``workload`` (saturating, 40,000 cycles) and ``paced`` (real rate, ``ing_tready`` low at most 32 cycles)
+   * - R3
+     - HE SIG-B compression has no common field, and EHT SU and non-OFDMA carry a 52-step first block; a fixed slicer misframes all three
+     - high
+     - block lengths follow format, bandwidth and mode; the count comes from the header (HE compressed) or the decoded common field
+     - ``formats`` and ``review`` runs: HE compressed, EHT SU, EHT non-OFDMA MU-MIMO
+   * - R4
+     - a 64-step block, then a 32-step block, then a third block on one decoder: the third block's add-compare-select overwrote entries 0 to 10 before the first block's traceback read them
+     - high
+     - a block does not start while the traceback that reads its half of the decision memory runs, and an RTL assertion checks every write
+     - ``review`` run (64, 32 and 54 steps on one decoder) and the decoder's assertion in every run
+   * - R5
+     - a synchronized capture reset lost trace beats and credits for good
+     - high
+     - the trace stages have no reset and there is no capture reset
+     - every run checks the trace bus through each reset from the third edge
+   * - R6
+     - with a synchronizer on the fabric reset, an AHB write in the first cycle after reset completed OKAY and was lost
+     - high
+     - the fabric reset is ``ahb_hresetn``, synchronous to ``fab_clk``, with no synchronizer
+     - ``reset_fabric`` and ``reset_core`` runs: AHB write and read in the first cycle after each reset
+   * - R7
+     - a dropped last-symbol packet let the next PPDU's symbol 0 join the open block; a missing last copy left the copy sum open; after a core reset a payload beat was taken as a header
+     - medium
+     - header beats are marked by ``ing_tuser``; the copy sum restarts on any change of identity; a queue restarts on symbol 0 and drops unfinished blocks
+     - ``malformed`` run
+   * - R8
+     - with ``scan_en`` at 0 the scan ports and the SI pins were unconstrained in func
+     - medium
+     - the func SDC times ``scan_in`` and ``scan_out`` on ``core_clk``
+     - ``signoff run --early`` in CI, both modes
+   * - R9
+     - the cell estimate left out the 4,608 RU-map context flops and the hold buffers at about 1,020 macro inputs
+     - medium
+     - estimate corrected; ``NUM_DECODERS`` is set by the placed count
+     - trial synthesis and placement record in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - common blocks that fail their CRC on all 8 content channels of a 320 MHz PPDU left their user blocks in the pool with no count, and the pool ran empty after about 8 symbols
+     - high
+     - every common field returns a count, marked invalid on a CRC failure or an unresolved code, and the buffer frees that PPDU's user blocks without decoding
+     - ``noise`` run
+   * - S2
+     - in EHT non-OFDMA the first block holds the first user, so the odd-count rule gave the wrong last-block length (4 users, two per content channel)
+     - high
+     - the count is per content channel, the PPDU total is split ceil and floor, and the first block's user is subtracted
+     - ``review`` run: 80 MHz non-OFDMA with 4 and 6 users
+   * - S3
+     - after a dropped packet in mid-PPDU, slicing went on across the gap and misaligned every later block
+     - high
+     - a queue starts only on symbol 0 and continues only with the next index and the same time stamp; otherwise the PPDU ends and the queue is idle until its next symbol 0
+     - ``malformed`` run: missing symbol, PPDU starting past symbol 0
+   * - S4
+     - U-SIG carries no user count for EHT non-OFDMA, so a header count could not be filled in by a real front end
+     - high
+     - the header count is read only under HE SIG-B compression; EHT non-OFDMA takes the count from its decoded common field
+     - ``review`` and ``formats`` runs (the header count field is 0 in EHT cases)
+   * - S5
+     - a short last user block with little padding never reached its nominal length and was dropped by the next PPDU's symbol 0
+     - high
+     - the last symbol keeps the partial block as a candidate, decided by its own PPDU's count
+     - ``review`` run: 320 MHz EHT OFDMA, 3 users, 45 + 64 + 54 + 32 steps in two symbols
+   * - S6
+     - a dropped last copy followed by a PPDU with the same radio, channel and symbol mixed two PPDUs in one copy sum
+     - medium
+     - any change of identity, the time stamp included, and any dropped packet discard the open sum
+     - ``malformed`` and ``review`` runs

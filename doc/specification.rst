@@ -1,0 +1,189 @@
+sigx specification
+==================
+
+sigx extracts every user field of HE-SIG-B and EHT-SIG from the soft bits of the analyzer's eight radio front ends. It adds the duplicate copies of each content channel, deinterleaves and depunctures them, decodes each tail-terminated encoding block with a bank of Viterbi decoders, checks each block's CRC, maps each user field to its resource unit (RU), MU-MIMO position and station ID, and sends one 128-bit record per user field. It is one flat level, ``sigx``, closed on ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with about 50,000 placed cells and ten SRAM macros.
+
+.. toctree::
+
+   interface
+   formats
+   units
+   design_review
+   integration
+   rebank
+
+:doc:`interface` gives what is seen at the ports and registers, :doc:`formats` the SIG formats and the decoding rules, and :doc:`units` the interfaces between the units.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - unit
+     - module
+     - function
+   * - ingress
+     - ``sigx_ingress``
+     - header and length checks, drop and count of bad packets, resynchronization on every header
+   * - combiner
+     - ``sigx_combine``
+     - saturating copy sum into 6-bit soft bits, DCM half combining, per-20 MHz BCC deinterleaving, depuncturing of rates 2/3 and 3/4
+   * - soft-bit buffer
+     - ``sigx_softbuf``
+     - 64 queues over a pool of 128 slots, block slicing, dispatch to a free decoder, row read and broadcast
+   * - Viterbi bank
+     - ``sigx_viterbi`` x ``NUM_DECODERS``
+     - rate 1/2, K = 7, 64 states, one trellis step a cycle, traceback one bit a cycle
+   * - retire
+     - ``sigx_retire``
+     - decoded blocks in dispatch order
+   * - field parser
+     - ``sigx_parser``
+     - CRC-4 of each block, split of common and user fields
+   * - RU map builder
+     - ``sigx_rumap``
+     - one context per queue; RU, MU-MIMO position and station ID of each user field; user-field count back to the buffer
+   * - record formatter
+     - ``sigx_records``
+     - 256-record queue and AXI4-Stream egress
+   * - configuration
+     - ``sigx_regs``
+     - AHB-Lite slave, registers, counters, handshakes to the core domain
+   * - trace bus
+     - ``sigx_trace``
+     - two register stages each way on ``cap_clk``
+
+Wrappers hold every macro (``sigx_sram_256x128``, ``sigx_sram_256x64``, ``sigx_rf_128x64``), the clock gate (``sigx_clock_gate``, the ASAP7 ICG cell with its test enable on ``scan_en``) and the synchronizers (``sigx_sync``, ``sigx_reset_sync``).
+
+The decoder count ``NUM_DECODERS`` may be 3 to 6. It is set to the value whose placed cell count comes nearest 50,000 while the sustained rate stays above 1,700 trellis steps per 1,000 cycles. The number of SRAMs is 6 + ``NUM_DECODERS``.
+
+Throughput
+----------
+
+The worst case is eight radios of back-to-back 320 MHz EHT MU PPDUs at EHT-SIG MCS 3 (16-QAM, rate 1/2). A 20 MHz symbol then carries 208 coded bits, so 104 trellis steps. A radio sends 8 content channels in two copies in each 4 us symbol, and eight radios need 8 x 8 x 104 = 6,656 steps in 4,000 cycles, or 1.66 steps a cycle. Ingress then carries 8 x 16 packets of 14 beats (one header and 13 payload beats), 1,792 of 4,000 cycles.
+
+A decoder is busy for the block length plus two row fetches of 5 cycles each, so a stream of 54-step user blocks gives 54 / 64 = 0.84 steps a cycle per decoder. Four decoders give about 3,400 steps per 1,000 cycles and three about 2,500, against the requirement of 1,700. With ``ing_tvalid`` held high the same traffic offers 104 steps per 28 cycles (3,700 per 1,000), so the decoders and not ingress, combiner or buffer writes set the sustained rate.
+
+Soft-bit buffer
+---------------
+
+The buffer is four 256x128 single-port macros addressed together, so a buffer row is 512 bits at one address. A row holds 64 byte lanes with one 6-bit soft bit in the low bits of each lane, so one row is 32 trellis steps (384 payload bits). The remaining two bits of each lane carry block metadata. A slot is two rows, 64 steps, which holds the longest encoding block (the second EHT-SIG common block at 320 MHz). The 128 slots form one pool with a free list, and the address is {slot, row}, so the pool uses all 131,072 bits.
+
+Each queue (radio and content channel, 64 queues) owns only the slot that it is filling. A block always starts at row 0 of a free slot. Completed blocks wait in dispatch order per queue, and a slot returns to the pool once its last row has been read, so a write waits only when the pool is empty. At the worst-case real rate the decoders drain blocks about twice as fast as they arrive, so the pool stays far from empty. It fills only under the saturating workload, where it throttles ingress.
+
+The read path is fixed at four cycles from the row address register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - register
+   * - 0
+     - row address register, beside the macros
+   * - 1
+     - macro address latch (read data valid about 220 ps after the edge at the slow corner)
+   * - 2
+     - row capture register, 384 payload bits, in the macro channels
+   * - 3
+     - row register of the selected decoder, loaded from one broadcast bus
+   * - 4
+     - that decoder's branch-metric registers
+
+Writes have priority, and a read that meets a write waits before the row address register. An assertion in the RTL checks the four-cycle path in every simulation.
+
+Viterbi decoder
+---------------
+
+Each decoder computes the branch metrics of a step into registers, updates 64 path metrics of 11 bits in one cycle with modulo arithmetic, and writes the 64 decision bits of each step into its own 128x64 register file. The branch metrics range over -62 to +62, so the path-metric spread stays below 6 x 124 = 744, inside the 1,024 that an 11-bit modulo compare allows. Entries 0 to 63 and 64 to 127 alternate between consecutive blocks, so the traceback of one block runs while the next block's add-compare-select runs. A block never starts while the traceback that still has to read its half is running, and an RTL assertion checks that no decision entry is written before it is read. Both register-file clocks are the decoder's gated core clock. Traceback yields one bit a cycle in reverse order, and a 64-bit register turns it around.
+
+Timing budget
+-------------
+
+At the slow corner one core cycle is 1,000 ps less 30 ps of uncertainty and 5% on-chip variation on the launch and capture paths, which leaves about 920 ps for clock-to-output, logic and setup. The add-compare-select loop (branch-metric register, 11-bit add, compare, select, path-metric register, with the butterfly's wires) is the critical path and must fit with scan flops and clock gates in. The trace bus has 1,250 ps between its stages for a run of about 240 um on M7 with repeaters. The broadcast bus from the capture register to the decoders' row registers runs 140 to 210 um, which one cycle covers with repeaters.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - clock
+     - func
+     - shift
+     - domain
+   * - ``core_clk``
+     - 1,000 ps
+     - 10 ns
+     - everything but the trace bus and the fabric side of ``sigx_regs``
+   * - ``cap_clk``
+     - 1,250 ps
+     - 10 ns
+     - ``sigx_trace`` alone
+   * - ``fab_clk``
+     - 4,000 ps
+     - 10 ns
+     - AHB-Lite slave and fabric registers
+
+The three clocks are asynchronous. Each decoder has a clock gate on ``core_clk`` whose enable is high while it has work, and whose test enable is ``scan_en``. Setup uncertainty is 3% of each period (30, 38 and 120 ps) and hold uncertainty 8 ps.
+
+Resets
+------
+
+All flops reset synchronously, since no ASAP7 scan flop has an asynchronous reset. ``core_rst_n`` is asynchronous and passes a two-flop synchronizer into the core domain, so the core enters and leaves reset two edges after the port. In test mode ``scan_mode`` holds the synchronized reset inactive. ``ahb_hresetn`` is asserted and released synchronously to ``fab_clk`` by the system, as AMBA provides it, and is timed as an AHB input, so the fabric logic leaves reset at the same edge as the bus master and a transfer in the first cycle after reset is taken. The trace stages have no reset. :doc:`interface`, Resets, gives what each reset does alone.
+
+Crossings
+---------
+
+``cap_clk`` crosses nothing. Between ``fab_clk`` and ``core_clk`` there are two handshakes, both four-phase request and acknowledge with each handshake signal through a ``sigx_sync`` two-flop synchronizer:
+
+- configuration: the fabric side holds ``CTRL`` and ``RADIO_EN`` in a transfer register while the request is high, and the core loads them when it sees the request rise;
+- status: the core loads a snapshot of every counter and of ``STATUS`` when it sees the request rise and holds it until the next request, and the fabric side copies the snapshot when it sees the acknowledge rise.
+
+The fabric side repeats the handshake continuously, so a core reset is followed by a fresh configuration and the snapshot is at most one round old. One round is about two fabric cycles and two core cycles of synchronization in each direction, about 12 fabric cycles in all. The held data crosses as a qualified crossing. Each crossing's data path is bounded by a ``set_max_delay`` of one period of the faster clock, with its reason in the SDC.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH, swapped after synthesis, since the flow cannot map scan cells on ASAP7). There are 32 chains, balanced within 10%. A chain changes clock domain only through a lockup latch, and no chain ends on a synchronizer's first stage. Chains are stitched by placement, and start and end on core flops near the south edge, so that ``scan_in`` and ``scan_out`` are timed on ``core_clk`` in ``func`` too. In ``shift`` all three clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` high, and in ``func`` both are held low by case analysis. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
+
+Floorplan
+---------
+
+The die is twice as tall (north to south) as it is wide. At 52% utilization ((cells + macros) / core) the first estimate is about 125 x 250 um: about 7,700 um2 of cells and 8,146 um2 of macros (4 x 16.72 x 84 um, 4 x 8.36 x 33.6 um and 2 x 16.72 x 42 um). The outline is fixed at RTL freeze from the measured area.
+
+.. code-block:: text
+
+               north: trace_in, trace_credit_out, ahb_*, fab_clk, cap_clk
+    +-----------------------------------------------------------+
+    | trace stage 1 (data) and stage 2 (credit)  | regs, CDC    |
+    | [rf0]  decoder 0            decoder 1  [rf1]              |
+    |-----------------------------------------------------------|
+    | ingress  |M0 |M1 |  channel  |M2 |M3 |  retire, parser,  |
+    | combiner |<- | ->|  capture  |<- | ->|  RU map           |
+    |-----------------------------------------------------------|
+    | [rf2]  decoder 2            decoder 3  [rf3]              |
+    |                                 formatter  [recq0][recq1] |
+    | trace stage 2 (data) and stage 1 (credit)                 |
+    +-----------------------------------------------------------+
+               south: trace_out, trace_credit_in, scan_*
+    west: ing_*, core_clk, core_rst_n             east: rec_*
+
+- The soft-buffer macros form one band at mid-height in two back-to-back pairs with their pins facing three channels. The row address register, the row assembly register and the capture register sit in these channels, and the broadcast bus runs north and south from them to the decoders.
+- Two decoders sit above the band and two below. Each register file sits at the die edge beside its decoder, pins facing it.
+- Data flows west to east: ingress pins and the combiner in the west channel, the parser and RU map east of the band, and the record formatter and record queue macros in the south-east next to the ``rec_*`` pins.
+- The trace bus pins are spread evenly over the north and south edges in the same order, so each bit runs straight. Its first data stage is placed along the north edge and its second along the south edge, and the long run between them is routed on M7, which keeps M2 to M6 over the macro field for the decoders and buffer reads. The credit bits run the other way.
+- Macros stay in R0 or MY with their M4 pins facing logic, on the placement grid, with halos that keep pin access and taps.
+
+Power grid
+----------
+
+M1 and M2 carry the rails, M5 and M6 the straps, narrow M7 straps are spaced to leave the trace bus its tracks, and an M8 and M9 mesh carries only power, with the block's supply pins on M9. The macros' M4 rails join M5 straps over them. Static drop must stay within 3% on each rail at the macro powers of the requirements (4 mW per 256x128, 2.5 mW per 128x64 register file, 2 mW per 256x64). Since the top level's own drop adds to this block's, the block keeps its share of that limit within the 3% it is given. Signals use M1 to M7 only, and SLVT cells are at most 28% of all cells.
+
+Flow
+----
+
+Synthesis runs in OpenROAD-flow-scripts on a copy of the ASAP7 platform that the kit script makes at build time without the withdrawn fakeram7_256x256, so that any instance of it fails the build. The stages after synthesis are the project's own Tcl: floorplan and macros, power grid, scan swap and stitch, placement, clock tree, routing and ECO, each saving a database.
