@@ -247,9 +247,11 @@ User-field count
 Each content channel has a user-field count N, the number of user fields that it carries:
 
 - HE OFDMA and EHT OFDMA: from the content channel's own common field (RU allocation below);
-- HE compressed: the header's user count U + 1 is split between the content channels, N = ceil((U + 1) / 2) in content channel 0 and floor((U + 1) / 2) in content channel 1 at 40 MHz and above; at 20 MHz content channel 0 holds all U + 1;
+- HE compressed: the user count U of the header of symbol 0; U + 1 is split between the content channels, N = ceil((U + 1) / 2) in content channel 0 and floor((U + 1) / 2) in content channel 1 at 40 MHz and above; at 20 MHz content channel 0 holds all U + 1;
 - EHT non-OFDMA MU-MIMO: the common field's Number Of Non-OFDMA Users field gives the total T = value + 1, split the same way (ceil(T / 2) in content channel 0, floor(T / 2) in content channel 1, all at 20 MHz);
-- EHT SU: N = 1.
+- EHT SU: N = 1, and the Number Of Non-OFDMA Users field is not read.
+
+With T = 1 in EHT non-OFDMA at 40 MHz and above, content channel 1 has N = 0, and the user field of its first block gives no record. A content channel with N = 0 gives no record.
 
 The user blocks carry the user fields that the common blocks do not: M = N for OFDMA and HE compressed, M = N - 1 for EHT non-OFDMA, and M = 0 for EHT SU (N is then at least 1; N = 0 leaves M = 0). There are ceil(M / 2) user blocks. User block b (from 0) starts at nominal step C + b x P, where C is the sum of the common block lengths and P the pair length. Every user block has length P, except the last when M is odd, which has the single length (31 or 32) and holds one user field.
 
@@ -270,7 +272,9 @@ A block is complete when the count is known and its real length of steps has arr
    * - common block shorter than its length at the end of the PPDU
      - freed, counted in ``BLK_UNFINISHED``; the content channel gives no record
 
-A common field that fails its CRC makes the count invalid. The content channel then gives one lost-common record, and every user block of that PPDU on that queue, held or still to come, is freed without decoding.
+A common field that fails its CRC makes the count invalid. At 160 and 320 MHz both EHT common blocks are decoded whatever the first one gives, and the count is decided after the second. The content channel then gives one lost-common record, after its last common block, and every user block of that PPDU on that queue, held or still to come, candidates included, is freed without decoding. ``CRC_FAIL_COMMON`` counts each common block that fails its CRC, and once a content channel whose common blocks pass but hold a code that is not resolved.
+
+A PPDU that ends early (by a new symbol 0 or a break of the symbol sequence) drops only the block that holds the last step received, and counts it once in ``BLK_UNFINISHED``. Its complete blocks wait for the count as usual. When that block lies in the padding, whether it is counted depends on whether the count had come back before the PPDU ended, so that one count is free.
 
 The counts come back from the RU map builder in the order of the common blocks, and user blocks of a queue are never decoded ahead of the count of their own PPDU.
 

@@ -232,15 +232,15 @@ Packet checks
    * - ``ing_tlast`` on an earlier beat, including the header
      - packet dropped, counted in ``PKT_LEN_ERR``
    * - no ``ing_tlast`` on the last expected payload beat
-     - packet dropped, counted in ``PKT_LEN_ERR``, beats discarded up to the next header
+     - packet dropped, counted in ``PKT_LEN_ERR``; the beats after it are a run of stray beats (next row)
    * - a header arrives before the packet is complete
      - open packet dropped, counted in ``PKT_LEN_ERR``, the new header starts a packet
    * - payload beats with no packet open (after a reset, or after a long packet)
      - discarded; each run of such beats counts once in ``PKT_LEN_ERR``
    * - header invalid
-     - dropped up to the next header, counted in ``PKT_HDR_ERR``
+     - every beat up to the next header dropped, whatever ``ing_tlast`` says, and counted once in ``PKT_HDR_ERR``
    * - ``CTRL.ENABLE`` is 0, or the radio's bit of ``RADIO_EN`` is 0
-     - accepted and dropped, counted in ``PKT_DISABLED``
+     - every beat up to the next header taken and dropped without a length check, counted once in ``PKT_DISABLED`` and not in ``PKT_ACCEPTED``
 
 Ingress always resynchronizes on the next beat with ``ing_tuser`` high.
 
@@ -259,8 +259,12 @@ The copies of one content channel arrive back to back, and only the copy whose h
      - added to the sum
    * - accepted packet whose identity differs from the open sum (radio, content channel, symbol, time stamp or any other field)
      - open sum discarded and counted in ``COPY_DROP``, the packet starts a new sum
-   * - packet dropped by a packet check while a sum is open
+   * - packet dropped for its length while a sum is open
      - open sum discarded and counted in ``COPY_DROP``
+   * - packet dropped for an invalid header or by the configuration
+     - the open sum is not touched
+   * - packet dropped for its length with no sum open
+     - nothing more; ``COPY_DROP`` does not count
    * - last copy accepted
      - sum closed and passed on as one symbol of its content channel
 
