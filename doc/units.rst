@@ -134,7 +134,7 @@ Soft-bit buffer to decoders
      - 1
      - one-cycle pulse from decoder d: the second row of its block is wanted
 
-Timing of one read (edges counted from the row address register at edge 0): the macros take the address at edge 1, the capture register ``row_bus`` loads at edge 2, ``row_load[d]`` is high in the cycle after edge 2 so that the decoder's row register loads at edge 3, and the decoder loads the branch-metric registers of step 0 of that row at edge 4. The first row of a block is read so that ``dec_start`` comes no later than its ``row_load``. For L > 32, the decoder raises ``row_req`` in the cycle after the edge that loads the branch metrics of step 31, and the buffer loads the row address register of the second row at the second edge after the pulse, unless a write is pending (:doc:`interface`, Latency).
+Timing of one read (edges counted from the row address register at edge 0): the macros take the address at edge 1, the capture register ``row_bus`` loads at edge 2, ``row_load[d]`` is high in the cycle after edge 2 so that the decoder's row register loads at edge 3, and the decoder loads the branch-metric registers of step 0 of that row at edge 4. The first row of a block is read so that ``dec_start`` comes no later than its ``row_load``. For L > 32, the decoder raises ``row_req`` in the cycle after the edge B + 31 that loads the branch metrics of step 31, and the buffer loads the row address register of the second row at edge B + 33, unless a write is pending (:doc:`interface`, Latency).
 
 Dispatch and retire
 -------------------
@@ -321,8 +321,8 @@ Stage latencies
 Each unit keeps the latency that :doc:`interface`, Latency, gives it for a lone block:
 
 - ingress: a payload beat accepted at edge E is passed on at edge E + 1 (``ib_valid`` high after E + 1);
-- combiner: chunk k of a symbol whose last beat left ingress at edge X is valid from edge X + 3 + k;
-- soft-bit buffer: the chunk that completes a block, taken at edge Y, has the block's first row address register loaded at edge Y + 4;
+- combiner: chunk k of a symbol whose last beat left ingress at edge X is valid from edge X + 3 + k (X + 4 + k with DCM);
+- soft-bit buffer: the chunk that completes a block, valid from edge Y, has the block's first row address register loaded at edge Y + 5 (Y + 8 when the block's last row was begun by an earlier symbol);
 - decoder: branch metrics of step 0 at edge B give ``dec_out_valid`` from edge B + 2 L + 2 (B + 2 L + 7 when L > 32);
 - retire: ``dec_out_valid`` from edge D gives ``rt_valid`` from edge D + 1;
 - parser: ``rt_valid`` taken at edge R gives ``pf_valid`` from edge R + 2;

@@ -594,6 +594,7 @@ class Segment:
         self.items = []
         self.ppdus = []
         self.expect_failures = []
+        self.lone = None
 
     def add(self, packets):
         self.items += beats(packets)
@@ -874,7 +875,11 @@ def write_run(run, check=None):
         records += len(result['records'])
         if segment.latency:
             _, _, _, _, chunk, length = result['records'][0]
-            expect.append('L %d %d %d' % (sigx_model.latency(chunk, length), chunk, length))
+            lone = segment.lone
+            last_row = 32 * ((length - 1) // 32)
+            merged = last_row // lone.shape.steps != (length - 1) // lone.shape.steps
+            cycles = sigx_model.latency(chunk, length, lone.dcm or lone.mcs == 15, merged)
+            expect.append('L %d %d %d' % (cycles, chunk, length))
         if segment.counters:
             for offset, value in result['counters']:
                 expect.append('K %02x %d' % (offset, value))
@@ -942,7 +947,9 @@ def build_latency():
         full_ppdu(rng, 5, HE, 0, 1, 3, dcm=1, total=1),
     ]
     for ppdu in cases:
-        run.segment(latency=True).add(ppdu.all_packets())
+        segment = run.segment(latency=True)
+        segment.add(ppdu.all_packets())
+        segment.lone = ppdu
     return run
 
 

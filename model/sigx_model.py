@@ -595,6 +595,7 @@ class SigxModel:
         center = 0
         total_users = None
         first_user = None
+        unresolved = False
         for block in plan['commons']:
             bits = block['bits']
             kind = block['kind']
@@ -625,10 +626,13 @@ class SigxModel:
                     resolved = all(eht_rus(code) is not None for code in codes)
                 subfields.extend(codes)
                 if not resolved:
-                    good = False
+                    unresolved = True
             if not good:
                 self.count('CRC_FAIL_COMMON')
                 valid = False
+        if valid and unresolved:
+            self.count('CRC_FAIL_COMMON')
+            valid = False
         plan['valid'] = valid
         if not valid:
             return
@@ -803,8 +807,15 @@ class SigxModel:
         return records
 
 
-def latency(chunk, length):
-    return 25 + chunk + 2 * length + (5 if length > 32 else 0)
+def latency(chunk, length, dcm=False, merged=False):
+    # the stages of the latency table, for a lone block into an idle design
+    ingress = 1
+    combine = 1 + 2 + chunk + (1 if dcm else 0)
+    buffer = 2 + 3 + (3 if merged else 0)
+    read = 4
+    decode = 2 * length + 2 + (5 if length > 32 else 0)
+    back = 1 + 2 + 4 + 4
+    return ingress + combine + buffer + read + decode + back
 
 
 def run_stimulus(lines, resets=(), model=None):

@@ -214,7 +214,6 @@ module sigx_softbuf_dispatch #(
   assign head_queue = second_queue;
   assign head_free = second_valid && !second_start && !keep;
   assign head_free_slot = second_slot;
-  assign unfinished = head_free && wanted;
 
   assign request_valid = second_valid && second_start && is_last_common(head_block_class);
   assign request_queue = second_queue;
@@ -231,6 +230,7 @@ module sigx_softbuf_dispatch #(
       pick_valid <= 1'b0;
       second_valid <= 1'b0;
       third_valid <= 1'b0;
+      unfinished <= 1'b0;
       reserved <= '0;
       inflight <= 1'b0;
       start_pulse <= '0;
@@ -238,6 +238,7 @@ module sigx_softbuf_dispatch #(
     end else begin
       pick_valid <= chosen_valid;
       second_valid <= pick_valid;
+      unfinished <= head_free && wanted;
       third_valid <= pop && (!last_entry || same_queue_push);
       start_pulse <= '0;
       if (start_valid) begin

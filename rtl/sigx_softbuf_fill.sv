@@ -410,6 +410,7 @@ module sigx_softbuf_fill (
   logic         merged;
   logic         place_stall;
   logic         refresh_needed;
+  logic         refresh_seen;
   logic         dispose_needed;
   logic         chunk_present;
   logic         symbol_over;
@@ -425,6 +426,10 @@ module sigx_softbuf_fill (
   logic         state_write;
   queue_entry_t state_value;
   logic         state_open;
+  logic         stored;
+  logic [5:0]   stored_queue;
+  queue_entry_t stored_value;
+  logic         stored_open;
   logic [6:0]   refresh_length;
 
   // results of this cycle, registered for the lists, the pool and the counters
@@ -468,6 +473,9 @@ module sigx_softbuf_fill (
     end
     if (fill_active) begin
       busy_queues[header_queue_of(fill_header)] = 1'b1;
+    end
+    if (stored) begin
+      busy_queues[stored_queue] = 1'b1;
     end
   end
 
@@ -797,9 +805,9 @@ module sigx_softbuf_fill (
     after_padding = block_padding(after_kind, after_index, work_known, work_blocks);
   end
 
-  // a count that comes back for the open ppdu refreshes the lengths over two cycles
+  // a count that comes back for the open ppdu refreshes the lengths over two cycles, seen a cycle later
   assign refresh_needed = fill_active && fill_phase == PHASE_RUN && !known_r && fill_header[8:7] != 2'd1 && fill_known;
-  assign do_refresh = refresh_needed || refresh_r;
+  assign do_refresh = (refresh_seen && fill_active && fill_phase == PHASE_RUN && !known_r) || refresh_r;
   assign refresh_length = block_length(fill_header[3], fill_header[6:4], fill_kind, fill_index, 1'b1, fill_blocks, fill_odd);
 
   assign dispose_needed = fill_active && fill_phase == PHASE_RUN && !do_refresh && fill_steps != 6'd0 && (padding_r || room_r <= 8'sd0);
@@ -1147,9 +1155,11 @@ module sigx_softbuf_fill (
     if (rst) begin
       fill_active <= 1'b0;
       refresh_r <= 1'b0;
+      refresh_seen <= 1'b0;
     end else begin
       fill_active <= next_active;
       refresh_r <= next_refresh;
+      refresh_seen <= refresh_needed && !do_refresh && next_active && !load;
     end
     fill_phase <= next_phase;
     fill_done <= next_done;
@@ -1191,12 +1201,19 @@ module sigx_softbuf_fill (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      stored <= 1'b0;
       queue_open <= '0;
-    end else if (state_write) begin
-      queue_open[fill_queue] <= state_open;
+    end else begin
+      stored <= state_write;
+      if (stored) begin
+        queue_open[stored_queue] <= stored_open;
+      end
     end
-    if (state_write) begin
-      queue_state[fill_queue] <= state_value;
+    stored_queue <= fill_queue;
+    stored_value <= state_value;
+    stored_open <= state_open;
+    if (stored) begin
+      queue_state[stored_queue] <= stored_value;
     end
   end
 
