@@ -1,0 +1,93 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+BUILD := build/flow
+LOGS := $(BUILD)/logs
+KIT := build/kit/asap7
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/sigx/base
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# the platform sets its own list, so the full list goes on make's command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: kit synth floorplan pdn scan gpl place ci-flow cell-counts check-floorplan test cases cases-check
+
+kit: $(KIT)/.made
+
+# the copy keeps the kit's own file times, so a stamp marks when it was made
+$(KIT)/.made: flow/make_kit.py
+	python3 flow/make_kit.py
+	touch $@
+
+synth: $(BUILD)/1_synth.odb
+
+$(BUILD)/1_synth.odb: $(KIT)/.made flow/config.mk constraints/sigx_func.sdc design.json $(RTL)
+	rm -rf $(BUILD)/orfs
+	mkdir -p $(LOGS)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES) \
+	    DONT_USE_CELLS='$(DONT_USE)' synth 2>&1 | tee $(LOGS)/1_synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.odb
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb flow/floorplan.tcl
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+pdn: $(BUILD)/2_pdn.odb
+
+$(BUILD)/2_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_pdn.log
+
+scan: $(BUILD)/2_scan.odb
+
+$(BUILD)/2_scan.odb: $(BUILD)/2_pdn.odb flow/scan_swap.tcl
+	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_scan.log
+
+gpl: $(BUILD)/3_1_gpl.odb
+
+$(BUILD)/3_1_gpl.odb: $(BUILD)/2_scan.odb flow/global_place.tcl flow/read_libs.tcl constraints/sigx_func.sdc
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_gpl.log
+
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/3_place.odb: $(BUILD)/3_1_gpl.odb flow/place.tcl flow/read_libs.tcl constraints/sigx_func.sdc
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+# flow gate: constraints in both modes, macros and supplies on the globally placed design
+ci-flow: $(BUILD)/3_1_gpl.odb
+	for mode in func shift; do \
+	    CHECK_DB=$< CHECK_MODE=$$mode $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow_$$mode.log || exit 1; \
+	done
+
+check-floorplan: $(BUILD)/3_place.odb
+	python3 scripts/check_floorplan.py $<
+	python3 scripts/check_floorplan.py --self-test $<
+
+cell-counts: runs/cell_counts.txt
+
+runs/cell_counts.txt: $(BUILD)/1_synth.v $(BUILD)/3_place.odb scripts/cell_counts.py
+	mkdir -p runs
+	openroad -python -exit scripts/cell_counts.py $(BUILD)/1_synth.v $(BUILD)/3_place.odb $@
+
+# bench, coverage of the cases, and the own checks
+test: cases-check
+	signoff run signoff/sigx.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/test
+
+cases:
+	python3 model/gen_cases.py
+
+# the committed cases must be what the generator writes
+cases-check:
+	rm -rf build/cases
+	mkdir -p build/cases
+	SIGX_CASES=build/cases python3 model/gen_cases.py
+	diff -r -q tests/cases build/cases
