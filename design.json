@@ -15,6 +15,7 @@
     "rtl/sigx_combine_ring.sv",
     "rtl/sigx_combine_select.sv",
     "rtl/sigx_combine.sv",
+    "rtl/sigx_softbuf_array.sv",
     "rtl/sigx_softbuf_count.sv",
     "rtl/sigx_softbuf_dispatch.sv",
     "rtl/sigx_softbuf_fill.sv",

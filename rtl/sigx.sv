@@ -1,5 +1,5 @@
 module sigx #(
-  parameter int NUM_DECODERS = 4
+  parameter int NUM_DECODERS = 3
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -209,6 +209,7 @@ module sigx #(
   ) u_softbuf (
     .clk           (core_clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .cb_valid      (cb_valid),
     .cb_ready      (cb_ready),
     .cb_hdr        (cb_hdr),

@@ -3,6 +3,7 @@ module sigx_softbuf #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    cb_valid,
   output logic                    cb_ready,
   input  logic [63:0]             cb_hdr,
@@ -30,6 +31,8 @@ module sigx_softbuf #(
 );
 
   logic [5:0]   header_queue;
+  logic [5:0]   header_next_queue;
+  logic         header_load;
   logic         header_known;
   logic [6:0]   header_blocks;
   logic         header_odd;
@@ -61,6 +64,7 @@ module sigx_softbuf #(
 
   logic         push_valid;
   logic [5:0]   push_queue;
+  logic [63:0]  push_select;
   logic [6:0]   push_slot;
   logic [6:0]   push_length;
   logic [2:0]   push_class;
@@ -82,6 +86,7 @@ module sigx_softbuf #(
 
   logic         first_request;
   logic [6:0]   first_slot;
+  logic [6:0]   first_listed_slot;
   logic [2:0]   first_decoder;
   logic         first_direct;
   logic         first_last;
@@ -96,56 +101,61 @@ module sigx_softbuf #(
   logic [2:0]   unfinished_total;
 
   sigx_softbuf_fill fill (
-    .clk            (clk),
-    .rst            (rst),
-    .cb_valid       (cb_valid),
-    .cb_ready       (cb_ready),
-    .cb_hdr         (cb_hdr),
-    .cb_steps       (cb_steps),
-    .cb_count       (cb_count),
-    .cb_first       (cb_first),
-    .cb_last        (cb_last),
-    .header_queue   (header_queue),
-    .header_known   (header_known),
-    .header_blocks  (header_blocks),
-    .header_odd     (header_odd),
-    .fill_queue     (fill_queue),
-    .fill_known     (fill_known),
-    .fill_blocks    (fill_blocks),
-    .fill_odd       (fill_odd),
-    .touch_pending  (touch_pending),
-    .touch_taken    (touch_taken),
-    .touch_queue    (touch_queue),
-    .common_pushed  (common_pushed),
-    .ppdu_started   (ppdu_started),
-    .ppdu_queue     (ppdu_queue),
-    .spare_valid    (spare_valid),
-    .spare_slot     (spare_slot),
-    .spare_take     (spare_take),
-    .slot_free      (fill_free),
-    .slot_free_slot (fill_free_slot),
-    .push_valid     (push_valid),
-    .push_queue     (push_queue),
-    .push_slot      (push_slot),
-    .push_length    (push_length),
-    .push_class     (push_class),
-    .seq_drop       (ev_seq_drop),
-    .unfinished     (fill_unfinished),
-    .write_load     (write_load),
-    .write_address  (write_address),
-    .write_payload  (write_payload),
-    .write_meta     (write_meta),
-    .write_free     (write_free),
-    .merge_request  (merge_request),
-    .merge_address  (merge_address),
-    .merge_grant    (merge_grant),
-    .merge_ready    (merge_ready),
-    .row_bus        (row_bus)
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .cb_valid          (cb_valid),
+    .cb_ready          (cb_ready),
+    .cb_hdr            (cb_hdr),
+    .cb_steps          (cb_steps),
+    .cb_count          (cb_count),
+    .cb_first          (cb_first),
+    .cb_last           (cb_last),
+    .header_queue      (header_queue),
+    .header_next_queue (header_next_queue),
+    .header_load       (header_load),
+    .header_known      (header_known),
+    .header_blocks     (header_blocks),
+    .header_odd        (header_odd),
+    .fill_queue        (fill_queue),
+    .fill_known        (fill_known),
+    .fill_blocks       (fill_blocks),
+    .fill_odd          (fill_odd),
+    .touch_pending     (touch_pending),
+    .touch_taken       (touch_taken),
+    .touch_queue       (touch_queue),
+    .common_pushed     (common_pushed),
+    .ppdu_started      (ppdu_started),
+    .ppdu_queue        (ppdu_queue),
+    .spare_valid       (spare_valid),
+    .spare_slot        (spare_slot),
+    .spare_take        (spare_take),
+    .slot_free         (fill_free),
+    .slot_free_slot    (fill_free_slot),
+    .push_valid        (push_valid),
+    .push_queue        (push_queue),
+    .push_select       (push_select),
+    .push_slot         (push_slot),
+    .push_length       (push_length),
+    .push_class        (push_class),
+    .seq_drop          (ev_seq_drop),
+    .unfinished        (fill_unfinished),
+    .write_load        (write_load),
+    .write_address     (write_address),
+    .write_payload     (write_payload),
+    .write_meta        (write_meta),
+    .write_free        (write_free),
+    .merge_request     (merge_request),
+    .merge_address     (merge_address),
+    .merge_grant       (merge_grant),
+    .merge_ready       (merge_ready),
+    .row_bus           (row_bus)
   );
 
   sigx_softbuf_count count (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .uc_valid          (uc_valid),
     .uc_queue          (uc_queue),
     .uc_invalid        (uc_invalid),
@@ -165,6 +175,8 @@ module sigx_softbuf #(
     .count_waiting     (count_waiting),
     .touch_pending     (touch_pending),
     .header_queue      (header_queue),
+    .header_next_queue (header_next_queue),
+    .header_load       (header_load),
     .header_known      (header_known),
     .header_blocks     (header_blocks),
     .header_odd        (header_odd),
@@ -197,8 +209,10 @@ module sigx_softbuf #(
   ) dispatch (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .push_valid        (push_valid),
     .push_queue        (push_queue),
+    .push_select       (push_select),
     .push_slot         (push_slot),
     .push_length       (push_length),
     .push_class        (push_class),
@@ -218,6 +232,7 @@ module sigx_softbuf #(
     .dsp_valid         (dsp_valid),
     .first_request     (first_request),
     .first_slot        (first_slot),
+    .first_listed_slot (first_listed_slot),
     .first_decoder     (first_decoder),
     .first_direct      (first_direct),
     .first_last        (first_last),
@@ -233,34 +248,37 @@ module sigx_softbuf #(
   sigx_softbuf_port #(
     .NUM_DECODERS (NUM_DECODERS)
   ) port (
-    .clk            (clk),
-    .rst            (rst),
-    .write_load     (write_load),
-    .write_address  (write_address),
-    .write_payload  (write_payload),
-    .write_meta     (write_meta),
-    .write_free     (write_free),
-    .merge_request  (merge_request),
-    .merge_address  (merge_address),
-    .merge_grant    (merge_grant),
-    .merge_ready    (merge_ready),
-    .first_request  (first_request),
-    .first_slot     (first_slot),
-    .first_decoder  (first_decoder),
-    .first_direct   (first_direct),
-    .first_last     (first_last),
-    .start_valid    (start_valid),
-    .start_decoder  (start_decoder),
-    .start_slot     (start_slot),
-    .start_length   (start_length),
-    .row_req        (row_req),
-    .row_bus        (row_bus),
-    .row_load       (row_load),
-    .dsp_valid      (dsp_valid),
-    .dsp_dec        (dsp_dec),
-    .dsp_meta       (dsp_meta),
-    .read_free      (read_free),
-    .read_free_slot (read_free_slot)
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .write_load        (write_load),
+    .write_address     (write_address),
+    .write_payload     (write_payload),
+    .write_meta        (write_meta),
+    .write_free        (write_free),
+    .merge_request     (merge_request),
+    .merge_address     (merge_address),
+    .merge_grant       (merge_grant),
+    .merge_ready       (merge_ready),
+    .first_request     (first_request),
+    .first_slot        (first_slot),
+    .first_listed_slot (first_listed_slot),
+    .push_slot         (push_slot),
+    .first_decoder     (first_decoder),
+    .first_direct      (first_direct),
+    .first_last        (first_last),
+    .start_valid       (start_valid),
+    .start_decoder     (start_decoder),
+    .start_slot        (start_slot),
+    .start_length      (start_length),
+    .row_req           (row_req),
+    .row_bus           (row_bus),
+    .row_load          (row_load),
+    .dsp_valid         (dsp_valid),
+    .dsp_dec           (dsp_dec),
+    .dsp_meta          (dsp_meta),
+    .read_free         (read_free),
+    .read_free_slot    (read_free_slot)
   );
 
   // both sides can drop a block in one cycle, so the event is spread over cycles

@@ -1,6 +1,7 @@
 module sigx_softbuf_count (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        uc_valid,
   input  logic [5:0]  uc_queue,
   input  logic        uc_invalid,
@@ -20,6 +21,8 @@ module sigx_softbuf_count (
   output logic [63:0] count_waiting,
   output logic [63:0] touch_pending,
   input  logic [5:0]  header_queue,
+  input  logic [5:0]  header_next_queue,
+  input  logic        header_load,
   output logic        header_known,
   output logic [6:0]  header_blocks,
   output logic        header_odd,
@@ -41,10 +44,16 @@ module sigx_softbuf_count (
 
   logic [63:0] fill_requested;
   logic [63:0] fill_common_valid;
-  logic [6:0]  fill_common_slot [64];
   logic [63:0] minus_one;
-  logic [6:0]  user_blocks [64];
-  logic [63:0] odd_users;
+
+  logic [63:0]  arrival_write;
+  logic [63:0]  request_write;
+  logic [63:0]  common_write;
+  logic [511:0] user_entries;
+  logic [447:0] slot_entries;
+  logic [63:0]  minus_one_entries;
+  logic [7:0]   arrival_value;
+  logic [6:0]   request_common_slot;
 
   // count return register
   always_ff @(posedge clk) begin
@@ -90,7 +99,7 @@ module sigx_softbuf_count (
       if (request_valid) begin
         count_waiting[request_queue] <= 1'b1;
         count_valid[request_queue] <= 1'b0;
-        if (fill_common_valid[request_queue] && fill_common_slot[request_queue] == request_slot) begin
+        if (fill_common_valid[request_queue] && request_common_slot == request_slot) begin
           fill_requested[request_queue] <= 1'b1;
           fill_common_valid[request_queue] <= 1'b0;
         end
@@ -105,28 +114,85 @@ module sigx_softbuf_count (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrival_taken) begin
-      user_blocks[arrival_queue] <= 7'((8'(users) + 8'd1) >> 1);
-      odd_users[arrival_queue] <= users[0];
-    end
-    if (request_valid) begin
-      minus_one[request_queue] <= request_minus_one;
-    end
-    if (common_pushed) begin
-      fill_common_slot[common_queue] <= common_slot;
+  // per-queue arrays
+  always_comb begin
+    for (int q = 0; q < 64; q++) begin
+      arrival_write[q] = arrival_taken && arrival_queue == 6'(q);
+      request_write[q] = request_valid && request_queue == 6'(q);
+      common_write[q] = common_pushed && common_queue == 6'(q);
     end
   end
 
+  assign arrival_value = {7'((8'(users) + 8'd1) >> 1), users[0]};
+
+  sigx_softbuf_array #(
+    .WIDTH (8),
+    .DEPTH (64)
+  ) user_blocks (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .write_a (arrival_write),
+    .data_a  (arrival_value),
+    .write_b ('0),
+    .data_b  ('0),
+    .entries (user_entries)
+  );
+
+  sigx_softbuf_array #(
+    .WIDTH (1),
+    .DEPTH (64)
+  ) minus_one_flags (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .write_a (request_write),
+    .data_a  (request_minus_one),
+    .write_b ('0),
+    .data_b  ('0),
+    .entries (minus_one_entries)
+  );
+
+  sigx_softbuf_array #(
+    .WIDTH (7),
+    .DEPTH (64)
+  ) common_slots (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .write_a (common_write),
+    .data_a  (common_slot),
+    .write_b ('0),
+    .data_b  ('0),
+    .entries (slot_entries)
+  );
+
+  assign minus_one = minus_one_entries;
+  assign request_common_slot = slot_entries[7 * request_queue +: 7];
+
   // read ports
   assign header_known = fill_requested[header_queue] && count_valid[header_queue];
-  assign header_blocks = user_blocks[header_queue];
-  assign header_odd = odd_users[header_queue];
+
+  // the header count is read as the symbol enters, and a waiting symbol follows the arrivals
+  always_ff @(posedge clk) begin
+    if (header_load) begin
+      if (arrival_taken && arrival_queue == header_next_queue) begin
+        {header_blocks, header_odd} <= arrival_value;
+      end else begin
+        {header_blocks, header_odd} <= user_entries[8 * header_next_queue +: 8];
+      end
+    end else if (arrival_taken && arrival_queue == header_queue) begin
+      {header_blocks, header_odd} <= arrival_value;
+    end
+  end
   assign fill_known = fill_requested[fill_queue] && count_valid[fill_queue];
-  assign fill_blocks = user_blocks[fill_queue];
-  assign fill_odd = odd_users[fill_queue];
-  assign head_blocks = user_blocks[head_queue];
-  assign head_odd = odd_users[head_queue];
+  assign {fill_blocks, fill_odd} = user_entries[8 * fill_queue +: 8];
+
+  // the head count is read a cycle ahead of its use, with the arrival forwarded
+  always_ff @(posedge clk) begin
+    if (arrival_taken && arrival_queue == head_queue) begin
+      {head_blocks, head_odd} <= arrival_value;
+    end else begin
+      {head_blocks, head_odd} <= user_entries[8 * head_queue +: 8];
+    end
+  end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin

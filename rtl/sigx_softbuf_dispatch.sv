@@ -3,8 +3,10 @@ module sigx_softbuf_dispatch #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    push_valid,
   input  logic [5:0]              push_queue,
+  input  logic [63:0]             push_select,
   input  logic [6:0]              push_slot,
   input  logic [6:0]              push_length,
   input  logic [2:0]              push_class,
@@ -24,6 +26,7 @@ module sigx_softbuf_dispatch #(
   input  logic                    dsp_valid,
   output logic                    first_request,
   output logic [6:0]              first_slot,
+  output logic [6:0]              first_listed_slot,
   output logic [2:0]              first_decoder,
   output logic                    first_direct,
   output logic                    first_last,
@@ -43,20 +46,32 @@ module sigx_softbuf_dispatch #(
   localparam logic [2:0] CLASS_WAIT_EHT = 3'd5;
 
   // queue lists of completed blocks
-  logic [6:0]  head [64];
-  logic [6:0]  tail [64];
-  logic [63:0] listed;
-  logic [2:0]  head_class [64];
-  logic [6:0]  head_index [64];
+  logic [447:0] head_entries;
+  logic [447:0] tail_entries;
+  logic [447:0] index_entries;
+  logic [63:0]  listed;
+  logic [2:0]   head_class [64];
+  logic [63:0]  pop_write;
+  logic [63:0]  push_write;
+  logic [63:0]  tail_write;
+  logic [63:0]  index_write;
+  logic [6:0]   pop_head;
+  logic [6:0]   next_index;
 
   // per slot
-  logic [6:0]  next_slot [128];
-  logic [6:0]  block_length [128];
-  logic [2:0]  block_class [128];
+  logic [895:0]  next_entries;
+  logic [1279:0] block_entries;
+  logic [127:0]  link_write;
+  logic [127:0]  block_write;
+  logic [6:0]    push_tail;
+  logic [6:0]    third_head;
+  logic [2:0]    third_class;
 
   // pick
   logic [63:0]             pushed_alone;
   logic [63:0]             ready_head;
+  logic [63:0]             listed_ready;
+  logic                    push_listed;
   logic [63:0]             resolvable;
   logic [63:0]             after_last;
   logic [2:0]              class_now;
@@ -78,9 +93,20 @@ module sigx_softbuf_dispatch #(
   logic        pick_start;
   logic [2:0]  pick_decoder;
 
+  logic [6:0]  pick_slot;
+  logic        push_link;
+  logic [9:0]  pick_block;
+  logic [6:0]  pick_follow;
+  logic        pick_last;
+  logic [6:0]  pick_index;
+
   logic        second_valid;
   logic [5:0]  second_queue;
   logic [6:0]  second_slot;
+  logic [9:0]  second_block;
+  logic [6:0]  second_follow;
+  logic        second_last;
+  logic [6:0]  second_index;
   logic        second_start;
   logic [2:0]  second_decoder;
 
@@ -136,12 +162,16 @@ module sigx_softbuf_dispatch #(
     return value == CLASS_COMMON || value == CLASS_LAST || value == CLASS_LAST_MINUS_ONE;
   endfunction
 
+  // the pushed queue comes one-hot, so its list bit is an and-or rather than a decode and select
+  assign push_listed = |(listed & push_select);
+
   // eligible heads; a block pushed now onto an empty list counts as its head
   always_comb begin
     for (int q = 0; q < 64; q++) begin
-      pushed_alone[q] = push_valid && push_queue == 6'(q) && !listed[q];
+      pushed_alone[q] = push_valid && push_select[q] && !listed[q];
       class_now = listed[q] ? head_class[q] : push_class;
       ready_head[q] = (listed[q] || pushed_alone[q]) && !class_now[2] && !(is_last_common(class_now) && count_waiting[q]);
+      listed_ready[q] = listed[q] && !head_class[q][2] && !(is_last_common(head_class[q]) && count_waiting[q]);
       resolvable[q] = (listed[q] || pushed_alone[q]) && class_now[2] && count_valid[q];
     end
   end
@@ -171,8 +201,9 @@ module sigx_softbuf_dispatch #(
     any = chosen_start ? ready_any : resolve_any;
     chosen_valid = any[6] && idle;
     chosen_queue = upper[6] ? upper[5:0] : any[5:0];
-    // a lone block that just completed is read in the pick cycle, from the slot of its push
-    direct = idle && can_start && push_valid && pushed_alone[push_queue] && ready_head[push_queue] && (ready_head & ~(64'd1 << push_queue)) == 64'd0;
+    // a lone block that just completed is read in the pick cycle, from the slot of its push;
+    // its queue had no list, so no other head is ready exactly when no listed head is
+    direct = idle && can_start && push_valid && !push_listed && !push_class[2] && !(is_last_common(push_class) && |(count_waiting & push_select)) && !(|listed_ready);
     if (direct) begin
       chosen_queue = push_queue;
     end
@@ -186,18 +217,30 @@ module sigx_softbuf_dispatch #(
 
   // second stage reads the head slot
   assign first_request = direct || (pick_valid && pick_start && !pick_direct);
-  assign first_slot = direct ? push_slot : head[pick_queue];
+  assign first_slot = direct ? push_slot : pick_slot;
+  assign first_listed_slot = pick_slot;
   assign first_decoder = direct ? chosen_decoder : pick_decoder;
   assign first_direct = direct;
   assign first_last = push_length <= 7'd32;
 
+  // the head block is read here with this cycle's push forwarded, so the third stage starts from registers;
+  // no pop can write now, since a pick waits for an empty pipeline
+  assign push_link = !rst && push_valid && push_listed;
+
+  always_comb begin
+    pick_slot = head_entries[7 * pick_queue +: 7];
+    pick_block = block_write[pick_slot] ? {push_length, push_class} : block_entries[10 * pick_slot +: 10];
+    pick_follow = push_link && push_tail == pick_slot ? push_slot : next_entries[7 * pick_slot +: 7];
+    pick_last = (tail_write[pick_queue] ? push_slot : tail_entries[7 * pick_queue +: 7]) == pick_slot;
+    pick_index = index_entries[7 * pick_queue +: 7];
+  end
+
   // third stage pops, resolves or starts
   always_comb begin
-    follow = next_slot[second_slot];
-    length = block_length[second_slot];
-    head_block_class = block_class[second_slot];
-    last_entry = tail[second_queue] == second_slot;
-    index = head_index[second_queue];
+    follow = second_follow;
+    {length, head_block_class} = second_block;
+    last_entry = second_last;
+    index = second_index;
     eht = head_block_class == CLASS_WAIT_EHT;
     wanted = index < head_blocks;
     if (head_odd && index == head_blocks - 7'd1) begin
@@ -211,7 +254,7 @@ module sigx_softbuf_dispatch #(
     same_queue_push = push_valid && push_queue == second_queue;
   end
 
-  assign head_queue = second_queue;
+  assign head_queue = pick_queue;
   assign head_free = second_valid && !second_start && !keep;
   assign head_free_slot = second_slot;
 
@@ -223,7 +266,8 @@ module sigx_softbuf_dispatch #(
   assign start_valid = second_valid && second_start;
   assign start_decoder = second_decoder;
   assign start_slot = second_slot;
-  assign start_length = length;
+  // a converted block keeps its waiting class and candidate length in the slot list, and starts with the needed length
+  assign start_length = head_block_class[2] ? needed : length;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -267,53 +311,120 @@ module sigx_softbuf_dispatch #(
     end
     if (pick_valid) begin
       second_queue <= pick_queue;
-      second_slot <= head[pick_queue];
+      second_slot <= pick_slot;
+      second_block <= pick_block;
+      second_follow <= pick_follow;
+      second_last <= pick_last;
+      second_index <= pick_index;
       second_start <= pick_start;
       second_decoder <= pick_decoder;
     end
     if (start_valid) begin
-      start_length_r <= length;
+      start_length_r <= start_length;
     end
     third_queue <= second_queue;
+    third_head <= pop_head;
   end
 
   // list updates
+  assign pop_head = same_queue_push && last_entry ? push_slot : follow;
+  assign next_index = is_common(head_block_class) ? 7'd0 : index + 7'd1;
+  assign push_tail = tail_entries[7 * push_queue +: 7];
+  assign third_class = block_entries[10 * third_head +: 3];
+
+  always_comb begin
+    for (int q = 0; q < 64; q++) begin
+      pop_write[q] = !rst && pop && second_queue == 6'(q);
+      push_write[q] = !rst && push_valid && !push_listed && !(pop && same_queue_push) && push_select[q];
+      tail_write[q] = !rst && push_valid && push_select[q];
+      index_write[q] = pop_write[q] && (is_common(head_block_class) || !index[6]);
+    end
+    for (int n = 0; n < 128; n++) begin
+      link_write[n] = !rst && push_tail == 7'(n) && (pop && same_queue_push ? !last_entry : push_valid && push_listed);
+      block_write[n] = push_valid && push_slot == 7'(n);
+    end
+  end
+
+  sigx_softbuf_array #(
+    .WIDTH (7),
+    .DEPTH (64)
+  ) head (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .write_a (pop_write),
+    .data_a  (pop_head),
+    .write_b (push_write),
+    .data_b  (push_slot),
+    .entries (head_entries)
+  );
+
+  sigx_softbuf_array #(
+    .WIDTH (7),
+    .DEPTH (64)
+  ) tail (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .write_a (tail_write),
+    .data_a  (push_slot),
+    .write_b ('0),
+    .data_b  ('0),
+    .entries (tail_entries)
+  );
+
+  sigx_softbuf_array #(
+    .WIDTH (7),
+    .DEPTH (64)
+  ) head_index (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .write_a (index_write),
+    .data_a  (next_index),
+    .write_b ('0),
+    .data_b  ('0),
+    .entries (index_entries)
+  );
+
+  sigx_softbuf_array #(
+    .WIDTH (7),
+    .DEPTH (128)
+  ) next_slot (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .write_a (link_write),
+    .data_a  (push_slot),
+    .write_b ('0),
+    .data_b  ('0),
+    .entries (next_entries)
+  );
+
+  sigx_softbuf_array #(
+    .WIDTH (10),
+    .DEPTH (128)
+  ) blocks (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .write_a (block_write),
+    .data_a  ({push_length, push_class}),
+    .write_b ('0),
+    .data_b  ('0),
+    .entries (block_entries)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       listed <= '0;
     end else begin
       if (pop && same_queue_push) begin
         if (last_entry) begin
-          head[second_queue] <= push_slot;
           head_class[second_queue] <= push_class;
-        end else begin
-          head[second_queue] <= follow;
-          next_slot[tail[second_queue]] <= push_slot;
         end
-        tail[second_queue] <= push_slot;
       end else begin
-        if (pop) begin
-          head[second_queue] <= follow;
-          if (last_entry) begin
-            listed[second_queue] <= 1'b0;
-          end
+        if (pop && last_entry) begin
+          listed[second_queue] <= 1'b0;
         end
-        if (push_valid) begin
-          if (listed[push_queue]) begin
-            next_slot[tail[push_queue]] <= push_slot;
-          end else begin
-            head[push_queue] <= push_slot;
-            head_class[push_queue] <= push_class;
-            listed[push_queue] <= 1'b1;
-          end
-          tail[push_queue] <= push_slot;
-        end
-      end
-      if (pop) begin
-        if (is_common(head_block_class)) begin
-          head_index[second_queue] <= 7'd0;
-        end else if (!index[6]) begin
-          head_index[second_queue] <= index + 7'd1;
+        if (push_valid && !listed[push_queue]) begin
+          head_class[push_queue] <= push_class;
+          listed[push_queue] <= 1'b1;
         end
       end
       if (convert) begin
@@ -321,19 +432,8 @@ module sigx_softbuf_dispatch #(
       end
       // class of the new head, one stage after the pop
       if (third_valid && listed[third_queue]) begin
-        head_class[third_queue] <= block_class[head[third_queue]];
+        head_class[third_queue] <= third_class;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      block_length[push_slot] <= push_length;
-      block_class[push_slot] <= push_class;
-    end
-    if (convert) begin
-      block_length[second_slot] <= needed;
-      block_class[second_slot] <= CLASS_USER;
     end
   end
 

@@ -1,6 +1,7 @@
 module sigx_softbuf_fill (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         cb_valid,
   output logic         cb_ready,
   input  logic [63:0]  cb_hdr,
@@ -9,6 +10,8 @@ module sigx_softbuf_fill (
   input  logic         cb_first,
   input  logic         cb_last,
   output logic [5:0]   header_queue,
+  output logic [5:0]   header_next_queue,
+  output logic         header_load,
   input  logic         header_known,
   input  logic [6:0]   header_blocks,
   input  logic         header_odd,
@@ -29,6 +32,7 @@ module sigx_softbuf_fill (
   output logic [6:0]   slot_free_slot,
   output logic         push_valid,
   output logic [5:0]   push_queue,
+  output logic [63:0]  push_select,
   output logic [6:0]   push_slot,
   output logic [6:0]   push_length,
   output logic [2:0]   push_class,
@@ -231,13 +235,30 @@ module sigx_softbuf_fill (
     return left[6] || left == 7'd0 ? 6'(left + 7'd32) : left[5:0];
   endfunction
 
+  // block done, row done, new block, discard, chunk finished
+  function automatic logic [4:0] segment_flags(input logic [3:0] avail, input logic signed [7:0] room, input logic signed [7:0] beyond, input logic [5:0] row_room, input logic [5:0] steps, input logic padding);
+    logic empty;
+    logic skip;
+    empty = steps == 6'd0;
+    skip = padding && empty;
+    return {signed'({4'd0, avail}) >= room && beyond <= 8'sd0,
+            {2'd0, avail} >= row_room || signed'({4'd0, avail}) >= room,
+            empty,
+            skip,
+            skip || (signed'({4'd0, avail}) <= room && !(beyond > 8'sd0 && beyond < 8'sd8 && {2'd0, avail} > row_room))};
+  endfunction
+
   function automatic logic lane_within(input logic [5:0] distance, input logic [3:0] avail, input logic [3:0] room_limit, input logic [3:0] row_limit);
     return distance < {2'd0, avail} && distance < {2'd0, room_limit} && distance < {2'd0, row_limit};
   endfunction
 
   // queue states
   logic [63:0]  queue_open;
-  queue_entry_t queue_state [64];
+  logic [64*$bits(queue_entry_t)-1:0] queue_entries;
+  logic [63:0]  queue_write;
+  logic [5:0]   next_entry_queue;
+  logic [63:0]  next_entry_select;
+  queue_entry_t next_entry_state;
 
   // input skid
   logic         ready_r;
@@ -248,6 +269,10 @@ module sigx_softbuf_fill (
   logic [3:0]   skid_count;
   logic         skid_first;
   logic         skid_last;
+  logic         skid_load;
+  wire          skid_clk;
+  wire          entry_clk;
+  wire          header_clk;
 
   // entry stage
   logic         entry_valid;
@@ -263,11 +288,15 @@ module sigx_softbuf_fill (
   logic         entry_load;
   logic         entry_from_skid;
   logic         entry_from_touch;
+  logic         offered;
+  logic         touch_offered;
+  logic         state_load;
   logic         skid_next;
   logic         within_symbol;
   logic         touch_valid;
   logic [5:0]   touch_candidate;
-  logic [63:0]  busy_queues;
+  logic         entry_busy;
+  logic         touch_busy;
 
   // header stage
   logic               header_valid;
@@ -336,6 +365,8 @@ module sigx_softbuf_fill (
   logic               fill_done;
   logic               first_pending;
   logic [63:0]        fill_header;
+  logic               fill_header_load;
+  wire                fill_header_clk;
   logic [6:0]         fill_slot;
   logic [5:0]         fill_steps;
   logic [1:0]         fill_kind;
@@ -357,6 +388,9 @@ module sigx_softbuf_fill (
   logic [7:0]         merge_row;
   logic               merge_cancel;
   logic [383:0]       row_assembly;
+  logic [31:0]        lane_merge;
+  logic [31:0]        lane_place;
+  wire  [31:0]        lane_clk;
 
   // working context: the loaded symbol in its first cycle, else the context
   logic               load;
@@ -393,6 +427,9 @@ module sigx_softbuf_fill (
   logic [31:0]  current_mask;
   logic [31:0]  spill_mask;
   logic         chunk_finished;
+  logic [4:0]   flags_new;
+  logic [4:0]   flags_old;
+  logic [4:0]   flags_context;
   logic [6:0]   use_slot;
   logic         take_by_avail;
   logic         take_by_room;
@@ -445,7 +482,6 @@ module sigx_softbuf_fill (
   logic [1:0]         next_phase;
   logic               next_done;
   logic               next_first_pending;
-  logic [63:0]        next_header;
   logic [6:0]         next_slot;
   logic [5:0]         next_steps;
   logic [1:0]         next_kind;
@@ -466,26 +502,26 @@ module sigx_softbuf_fill (
   assign cb_ready = ready_r && !rst;
   assign accept = cb_valid && cb_ready;
 
-  always_comb begin
-    busy_queues = '0;
-    if (header_valid) begin
-      busy_queues[header_queue_of(header_fields)] = 1'b1;
-    end
-    if (fill_active) begin
-      busy_queues[header_queue_of(fill_header)] = 1'b1;
-    end
-    if (stored) begin
-      busy_queues[stored_queue] = 1'b1;
-    end
-  end
+  // compared directly rather than decoded, since the touch pick feeds the state read
+  assign entry_busy = (header_valid && header_queue_of(header_fields) == header_queue)
+                   || (fill_active && fill_queue == header_queue)
+                   || (stored && stored_queue == header_queue);
+  assign touch_busy = (header_valid && header_queue_of(header_fields) == touch_candidate)
+                   || (fill_active && fill_queue == touch_candidate)
+                   || (stored && stored_queue == touch_candidate);
 
   // a symbol waits while an earlier symbol of its queue is still in the header stage or the assembler
   assign header_free = !header_valid || header_taken;
-  assign entry_advance = entry_valid && (!(entry_first || entry_touch) || !busy_queues[header_queue_of(entry_header)]) && header_free;
+  assign entry_advance = entry_valid && (!(entry_first || entry_touch) || !entry_busy) && header_free;
   assign entry_from_skid = skid_valid;
   // a touch goes in only between symbols, so the chunks of a symbol stay together
-  assign entry_from_touch = !skid_valid && !accept && !within_symbol && touch_valid && !busy_queues[touch_candidate];
+  assign entry_from_touch = !skid_valid && !accept && !within_symbol && touch_valid && !touch_busy;
   assign entry_load = (!entry_valid || entry_advance) && (skid_valid || accept || entry_from_touch);
+
+  // the state reads ignore the reset, since a reset clears the entry and the next symbol reads again
+  assign offered = cb_valid && ready_r;
+  assign touch_offered = !skid_valid && !offered && !within_symbol && touch_valid && !touch_busy;
+  assign state_load = (!entry_valid || entry_advance) && (skid_valid || offered || touch_offered);
   assign skid_next = entry_load ? (skid_valid && accept) : (skid_valid || accept);
 
   always_ff @(posedge clk) begin
@@ -509,43 +545,102 @@ module sigx_softbuf_fill (
       // the bit of a touch taken now clears at this edge, so the next pick waits a cycle
       touch_valid <= (|touch_pending) && !touch_taken;
     end
-    if (accept && (skid_valid || !entry_load)) begin
-      skid_header <= cb_hdr;
-      skid_steps <= cb_steps;
-      skid_count <= cb_count;
-      skid_first <= cb_first;
-      skid_last <= cb_last;
-    end
-    if (entry_load) begin
-      entry_touch <= entry_from_touch;
-      if (entry_from_skid) begin
-        entry_header <= skid_header;
-        entry_steps <= skid_steps;
-        entry_count <= skid_count;
-        entry_first <= skid_first;
-        entry_last <= skid_last;
-      end else begin
-        entry_header <= cb_hdr;
-        entry_steps <= cb_steps;
-        entry_count <= cb_count;
-        entry_first <= cb_first;
-        entry_last <= cb_last;
-      end
-      if (entry_from_touch) begin
-        entry_header[2:0] <= touch_candidate[5:3];
-        entry_header[11:9] <= touch_candidate[2:0];
-      end
-    end
     touch_candidate <= lowest_queue(touch_pending);
   end
 
+  assign skid_load = accept && (skid_valid || !entry_load);
+
+  sigx_clock_gate skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_header <= cb_hdr;
+    skid_steps <= cb_steps;
+    skid_count <= cb_count;
+    skid_first <= cb_first;
+    skid_last <= cb_last;
+  end
+
+  sigx_clock_gate entry_gate (
+    .clk         (clk),
+    .enable      (entry_load),
+    .test_enable (scan_en),
+    .gclk        (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_touch <= entry_from_touch;
+    if (entry_from_skid) begin
+      entry_header <= skid_header;
+      entry_steps <= skid_steps;
+      entry_count <= skid_count;
+      entry_first <= skid_first;
+      entry_last <= skid_last;
+    end else begin
+      entry_header <= cb_hdr;
+      entry_steps <= cb_steps;
+      entry_count <= cb_count;
+      entry_first <= cb_first;
+      entry_last <= cb_last;
+    end
+    if (entry_from_touch) begin
+      entry_header[2:0] <= touch_candidate[5:3];
+      entry_header[11:9] <= touch_candidate[2:0];
+    end
+  end
+
   assign touch_taken = entry_load && entry_from_touch;
+  assign header_next_queue = next_entry_queue;
+  assign header_load = state_load;
   assign touch_queue = touch_candidate;
 
   // header stage: symbol sequence and block lengths
   assign header_queue = header_queue_of(entry_header);
-  assign entry_state = queue_state[header_queue];
-  assign entry_open = queue_open[header_queue];
+
+  // the state of the next symbol's queue is read as its chunk enters; a waiting entry follows the write-back
+  always_comb begin
+    if (skid_valid) begin
+      next_entry_queue = header_queue_of(skid_header);
+    end else if (offered) begin
+      next_entry_queue = header_queue_of(cb_hdr);
+    end else begin
+      next_entry_queue = touch_candidate;
+    end
+    for (int q = 0; q < 64; q++) begin
+      next_entry_select[q] = next_entry_queue == 6'(q);
+    end
+    next_entry_state = '0;
+    for (int q = 0; q < 64; q++) begin
+      next_entry_state = next_entry_state | (queue_entries[$bits(queue_entry_t) * q +: $bits(queue_entry_t)] & {$bits(queue_entry_t){next_entry_select[q]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_load) begin
+      if (stored && stored_queue == next_entry_queue) begin
+        entry_state <= stored_value;
+      end else begin
+        entry_state <= next_entry_state;
+      end
+    end else if (stored && stored_queue == header_queue) begin
+      entry_state <= stored_value;
+    end
+    if (rst) begin
+      entry_open <= 1'b0;
+    end else if (state_load) begin
+      if (stored && stored_queue == next_entry_queue) begin
+        entry_open <= stored_open;
+      end else begin
+        entry_open <= queue_open[next_entry_queue];
+      end
+    end else if (stored && stored_queue == header_queue) begin
+      entry_open <= stored_open;
+    end
+  end
 
   always_comb begin
     same_ppdu = entry_header[63:32] == entry_state.time_stamp
@@ -658,39 +753,49 @@ module sigx_softbuf_fill (
       seq_drop <= entry_advance && entry_first && !entry_touch && (action == ACTION_DROP || action == ACTION_END_DROP);
     end
     if (entry_advance) begin
-      header_action <= action;
-      header_touch <= entry_touch;
-      header_fields <= stage_header;
-      header_steps <= entry_steps;
       header_avail <= entry_count;
       header_offset <= 3'd0;
-      header_first <= entry_first || entry_touch;
-      header_last <= entry_last || entry_touch;
-      header_slot <= entry_state.slot;
-      header_block_steps <= entry_state.steps;
-      header_kind <= entry_state.kind;
-      header_index <= entry_state.index;
-      header_old_known <= old_known;
-      header_old_blocks <= old_blocks;
-      header_old_odd <= old_odd;
-      header_old_length <= old_length;
-      header_old_padding <= old_padding;
-      header_old_room <= old_room;
-      header_old_row_room <= 6'd32 - {1'b0, entry_state.steps[4:0]};
-      header_old_beyond <= old_beyond;
-      header_old_room_limit <= room_clamp(old_room);
-      header_old_row_limit <= row_clamp(old_beyond, 6'd32 - {1'b0, entry_state.steps[4:0]});
-      header_old_dispose <= entry_state.steps != 6'd0 && (old_padding || old_reached);
-      header_mode_count <= counted_in_header;
-      header_mode_blocks <= mode_blocks;
-      header_mode_odd <= mode_odd;
-      header_new_kind <= new_kind;
-      header_new_length <= block_length(entry_header[3], entry_header[6:4], new_kind, 7'd0, counted_in_header, mode_blocks, mode_odd);
-      header_new_padding <= block_padding(new_kind, 7'd0, counted_in_header, mode_blocks);
     end else if (header_valid && !header_taken && do_place) begin
       header_avail <= header_avail - take;
       header_offset <= header_offset + take[2:0];
     end
+  end
+
+  sigx_clock_gate header_gate (
+    .clk         (clk),
+    .enable      (entry_advance),
+    .test_enable (scan_en),
+    .gclk        (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_action <= action;
+    header_touch <= entry_touch;
+    header_fields <= stage_header;
+    header_steps <= entry_steps;
+    header_first <= entry_first || entry_touch;
+    header_last <= entry_last || entry_touch;
+    header_slot <= entry_state.slot;
+    header_block_steps <= entry_state.steps;
+    header_kind <= entry_state.kind;
+    header_index <= entry_state.index;
+    header_old_known <= old_known;
+    header_old_blocks <= old_blocks;
+    header_old_odd <= old_odd;
+    header_old_length <= old_length;
+    header_old_padding <= old_padding;
+    header_old_room <= old_room;
+    header_old_row_room <= 6'd32 - {1'b0, entry_state.steps[4:0]};
+    header_old_beyond <= old_beyond;
+    header_old_room_limit <= room_clamp(old_room);
+    header_old_row_limit <= row_clamp(old_beyond, 6'd32 - {1'b0, entry_state.steps[4:0]});
+    header_old_dispose <= entry_state.steps != 6'd0 && (old_padding || old_reached);
+    header_mode_count <= counted_in_header;
+    header_mode_blocks <= mode_blocks;
+    header_mode_odd <= mode_odd;
+    header_new_kind <= new_kind;
+    header_new_length <= block_length(entry_header[3], entry_header[6:4], new_kind, 7'd0, counted_in_header, mode_blocks, mode_odd);
+    header_new_padding <= block_padding(new_kind, 7'd0, counted_in_header, mode_blocks);
   end
 
   // assembler
@@ -765,12 +870,18 @@ module sigx_softbuf_fill (
       take = work_row_limit;
     end
     row_offset = work_steps[4:0];
-    // the flags below follow from the registers directly, so the stall does not wait for take
-    block_done = signed'({4'd0, header_avail}) >= work_room && work_beyond <= 8'sd0;
-    row_done = {2'd0, header_avail} >= work_row_room || signed'({4'd0, header_avail}) >= work_room;
+    // flags are computed for each source of the working context and selected last, so the stall waits for neither take nor the select
+    flags_new = segment_flags(header_avail, signed'({1'b0, header_new_length}), signed'({1'b0, header_new_length}) - 8'sd32, 6'd32, 6'd0, header_new_padding);
+    flags_old = segment_flags(header_avail, header_old_room, header_old_beyond, header_old_row_room, header_block_steps, header_old_padding);
+    flags_context = segment_flags(header_avail, room_r, beyond_r, row_room_r, fill_steps, padding_r);
+    if (load_new) begin
+      {block_done, row_done, new_block, discard, chunk_finished} = flags_new;
+    end else if (load) begin
+      {block_done, row_done, new_block, discard, chunk_finished} = flags_old;
+    end else begin
+      {block_done, row_done, new_block, discard, chunk_finished} = flags_context;
+    end
     spill = {2'd0, header_avail} > work_row_room && work_beyond >= 8'sd8;
-    new_block = work_steps == 6'd0;
-    discard = work_padding && new_block;
     rotation = row_offset[2:0] - header_offset;
     for (int i = 0; i < 8; i++) begin
       rotated[12 * i +: 12] = header_steps[12 * ((i - int'(rotation)) & 7) +: 12];
@@ -780,7 +891,6 @@ module sigx_softbuf_fill (
       current_mask[p] = 5'(p) >= row_offset && lane_within(6'(p) - {1'b0, row_offset}, header_avail, work_room_limit, work_row_limit);
       spill_mask[p] = lane_within(6'(p + 32) - {1'b0, row_offset}, header_avail, work_room_limit, work_row_limit);
     end
-    chunk_finished = discard || (signed'({4'd0, header_avail}) <= work_room && !(work_beyond > 8'sd0 && work_beyond < 8'sd8 && {2'd0, header_avail} > work_row_room));
     use_slot = new_block ? spare_slot : work_slot;
 
     // counters after the segment, one candidate per limit so no adder waits for take
@@ -831,7 +941,6 @@ module sigx_softbuf_fill (
     next_phase = fill_phase;
     next_done = fill_done;
     next_first_pending = first_pending;
-    next_header = fill_header;
     next_slot = fill_slot;
     next_steps = fill_steps;
     next_kind = fill_kind;
@@ -864,7 +973,6 @@ module sigx_softbuf_fill (
     // load a symbol or a touch
     if (load) begin
       next_active = 1'b1;
-      next_header = header_fields;
       next_slot = work_slot;
       next_steps = work_steps;
       next_kind = work_kind;
@@ -915,7 +1023,6 @@ module sigx_softbuf_fill (
       end
       if (header_action == ACTION_END_NEW) begin
         next_phase = PHASE_RUN;
-        next_header = header_fields;
         next_steps = 6'd0;
         next_kind = header_new_kind;
         next_index = 7'd0;
@@ -1074,6 +1181,9 @@ module sigx_softbuf_fill (
       unfinished <= unfinished_now;
     end
     push_queue <= header_queue_of(work_header);
+    for (int q = 0; q < 64; q++) begin
+      push_select[q] <= header_queue_of(work_header) == 6'(q);
+    end
     push_slot <= push_slot_now;
     push_length <= push_length_now;
     push_class <= push_class_now;
@@ -1099,15 +1209,29 @@ module sigx_softbuf_fill (
     write_meta = {work_header[2:0], work_header[11:9], work_header[3], work_header[6:4], work_header[8:7], work_header[26:24], work_header[63:32], work_kind, work_index[5:0]};
   end
 
-  always_ff @(posedge clk) begin
-    // a row written in this cycle took the read-back lanes already, and its spill must stay
+  // a row written in this cycle took the read-back lanes already, and its spill must stay
+  always_comb begin
     for (int p = 0; p < 32; p++) begin
-      if (merge_apply && 5'(p) < merge_offset && !(do_place && row_done)) begin
-        row_assembly[12 * p +: 12] <= row_bus[12 * p +: 12];
-      end else if (do_place && !discard && (current_mask[p] || spill_mask[p])) begin
-        row_assembly[12 * p +: 12] <= rotated[12 * (p % 8) +: 12];
-      end
+      lane_merge[p] = merge_apply && 5'(p) < merge_offset && !(do_place && row_done);
+      lane_place[p] = do_place && !discard && (current_mask[p] || spill_mask[p]);
     end
+  end
+
+  for (genvar p = 0; p < 32; p++) begin : g_lane
+    sigx_clock_gate lane_gate (
+      .clk         (clk),
+      .enable      (lane_merge[p] || lane_place[p]),
+      .test_enable (scan_en),
+      .gclk        (lane_clk[p])
+    );
+
+    logic [11:0] lane;
+
+    always_ff @(posedge lane_clk[p]) begin
+      lane <= lane_merge[p] ? row_bus[12 * p +: 12] : rotated[12 * (p % 8) +: 12];
+    end
+
+    assign row_assembly[12 * p +: 12] = lane;
   end
 
   // the read-back is requested in the cycle the symbol is loaded
@@ -1151,6 +1275,19 @@ module sigx_softbuf_fill (
   end
 
   // context registers
+  assign fill_header_load = load || (do_end && header_action == ACTION_END_NEW);
+
+  sigx_clock_gate fill_header_gate (
+    .clk         (clk),
+    .enable      (fill_header_load),
+    .test_enable (scan_en),
+    .gclk        (fill_header_clk)
+  );
+
+  always_ff @(posedge fill_header_clk) begin
+    fill_header <= header_fields;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_active <= 1'b0;
@@ -1164,7 +1301,6 @@ module sigx_softbuf_fill (
     fill_phase <= next_phase;
     fill_done <= next_done;
     first_pending <= next_first_pending;
-    fill_header <= next_header;
     fill_slot <= next_slot;
     fill_steps <= next_steps;
     fill_kind <= next_kind;
@@ -1212,10 +1348,26 @@ module sigx_softbuf_fill (
     stored_queue <= fill_queue;
     stored_value <= state_value;
     stored_open <= state_open;
-    if (stored) begin
-      queue_state[stored_queue] <= stored_value;
+  end
+
+  always_comb begin
+    for (int q = 0; q < 64; q++) begin
+      queue_write[q] = stored && stored_queue == 6'(q);
     end
   end
+
+  sigx_softbuf_array #(
+    .WIDTH ($bits(queue_entry_t)),
+    .DEPTH (64)
+  ) queue_state (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .write_a (queue_write),
+    .data_a  (stored_value),
+    .write_b ('0),
+    .data_b  ('0),
+    .entries (queue_entries)
+  );
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@ module sigx_softbuf_port #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    write_load,
   input  logic [7:0]              write_address,
   input  logic [383:0]            write_payload,
@@ -14,6 +15,8 @@ module sigx_softbuf_port #(
   output logic                    merge_ready,
   input  logic                    first_request,
   input  logic [6:0]              first_slot,
+  input  logic [6:0]              first_listed_slot,
+  input  logic [6:0]              push_slot,
   input  logic [2:0]              first_decoder,
   input  logic                    first_direct,
   input  logic                    first_last,
@@ -40,6 +43,7 @@ module sigx_softbuf_port #(
   logic [7:0]   write_row;
   logic [383:0] write_data;
   logic [54:0]  write_tag;
+  wire          write_clk;
   logic         write_go;
   logic         write_waits;
 
@@ -67,6 +71,7 @@ module sigx_softbuf_port #(
   logic [7:0]              select_address;
   logic [2:0]              select_decoder;
   logic                    first_blocked;
+  logic                    first_request_blocked;
   logic                    merge_blocked;
   logic [NUM_DECODERS-1:0] second_blocked;
 
@@ -90,6 +95,7 @@ module sigx_softbuf_port #(
   logic [7:0]   macro_address;
   logic [383:0] capture;
   logic [54:0]  capture_meta;
+  wire          capture_clk;
   logic [6:0]   dispatch_length;
   logic [NUM_DECODERS-1:0] load_pulse;
 
@@ -103,11 +109,19 @@ module sigx_softbuf_port #(
     end else begin
       write_valid <= write_load || (write_valid && !write_go);
     end
-    if (write_load) begin
-      write_row <= write_address;
-      write_data <= write_payload;
-      write_tag <= write_meta;
-    end
+  end
+
+  sigx_clock_gate write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_row <= write_address;
+    write_data <= write_payload;
+    write_tag <= write_meta;
   end
 
   // a read never passes a pending write of its row
@@ -120,7 +134,9 @@ module sigx_softbuf_port #(
   assign first_candidate_decoder = first_pending ? first_pending_decoder : first_decoder;
   assign first_candidate_direct = first_pending ? first_pending_direct : first_direct;
   assign first_candidate_last = first_pending ? first_pending_last : first_last;
-  assign first_blocked = held_by_write({first_candidate_slot, 1'b0});
+  // both slots of a new request are checked before the late direct select
+  assign first_request_blocked = first_direct ? held_by_write({push_slot, 1'b0}) : held_by_write({first_listed_slot, 1'b0});
+  assign first_blocked = first_pending ? held_by_write({first_pending_slot, 1'b0}) : first_request_blocked;
   assign merge_blocked = held_by_write(merge_address);
 
   // reads waiting two cycles go ahead of a write
@@ -153,11 +169,12 @@ module sigx_softbuf_port #(
         end
       end
     end
-    if (first_candidate && !first_blocked && first_wait == 2'd2) begin
+    // a first read that has waited is pending, so its override does not wait for a new request
+    if (first_pending && !held_by_write({first_pending_slot, 1'b0}) && first_wait == 2'd2) begin
       select_valid = 1'b1;
       select_kind = READ_FIRST;
-      select_address = {first_candidate_slot, 1'b0};
-      select_decoder = first_candidate_decoder;
+      select_address = {first_pending_slot, 1'b0};
+      select_decoder = first_pending_decoder;
     end
     if (merge_request && !merge_blocked && merge_wait == 2'd2) begin
       select_valid = 1'b1;
@@ -263,14 +280,19 @@ module sigx_softbuf_port #(
   end
 
   // row capture register
-  always_ff @(posedge clk) begin
-    if (macro_valid) begin
-      for (int l = 0; l < 64; l++) begin
-        capture[6 * l +: 6] <= row_read[8 * l +: 6];
-      end
-      for (int l = 0; l < 55; l++) begin
-        capture_meta[l] <= row_read[8 * l + 6];
-      end
+  sigx_clock_gate capture_gate (
+    .clk         (clk),
+    .enable      (macro_valid),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    for (int l = 0; l < 64; l++) begin
+      capture[6 * l +: 6] <= row_read[8 * l +: 6];
+    end
+    for (int l = 0; l < 55; l++) begin
+      capture_meta[l] <= row_read[8 * l + 6];
     end
   end
 
