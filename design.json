@@ -89,7 +89,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=registers",
-      "+test=review"
+      "+test=review",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

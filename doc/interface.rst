@@ -405,7 +405,7 @@ The AHB-Lite port is a zero-wait-state slave. ``ahb_hreadyout`` is always high a
      - ``STATUS``
      - RO
      - 0
-     - [0] CORE_READY: the core is out of reset and holds the current configuration. [15:8] FREE_SLOTS: free slots of the soft-bit pool, 0 to 128. [31:16] SNAPSHOTS: number of snapshots taken, wrapping
+     - [0] CORE_READY: the core is out of reset and holds the current configuration. [15:8] FREE_SLOTS: free slots of the soft-bit pool, 0 to 128, and 128 whenever no PPDU is open and every block has been decided. [31:16] SNAPSHOTS: number of snapshots taken, wrapping
    * - 0x10
      - ``PKT_ACCEPTED``
      - RO
@@ -534,12 +534,12 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` may be asserted at any time. The core domain enters reset at the second ``core_clk`` edge after the assertion is seen and leaves it at the second edge after the release is seen. While the core is in reset, ``ing_tready`` and ``rec_tvalid`` are low and every queue, copy sum, slot, decoder, record and counter is cleared. Records in the record queue are lost. After reset the core takes the configuration from the fabric side by one handshake before it raises ``ing_tready`` (about 10 ``fab_clk`` cycles). The first beat that it accepts is taken as the start of a stream: a payload beat is stray, so ingress resynchronizes on the first header. The fabric registers keep their values through a core reset, and ``STATUS.CORE_READY`` reads 0 from the next snapshot after the core went into reset until the first one after it is ready again.
+``core_rst_n`` may be asserted at any time. The core domain enters reset at the second ``core_clk`` edge after the assertion is seen and leaves it at the second edge after the release is seen. While the core is in reset, ``ing_tready`` and ``rec_tvalid`` are low and every queue, copy sum, slot, decoder, record and counter is cleared. Records in the record queue are lost. After reset the core takes the configuration from the fabric side by one handshake before it raises ``ing_tready`` (about 10 ``fab_clk`` cycles). The first beat that it accepts is taken as the start of a stream: a payload beat is stray, so ingress resynchronizes on the first header. While ``scan_mode`` is high the synchronized core reset is held inactive, so ``core_rst_n`` has no effect in test mode. The fabric registers keep their values through a core reset, and ``STATUS.CORE_READY`` reads 0 from the next snapshot after the core went into reset until the first one after it is ready again.
 
 Fabric reset
 ~~~~~~~~~~~~
 
-``ahb_hresetn`` is sampled at ``fab_clk`` like any AHB input. While it is low the fabric registers hold their reset values, ``ahb_hreadyout`` is high and no transfer is taken. The first transfer after its release, in the first cycle in which ``ahb_hresetn`` is sampled high, is taken. A fabric reset does not reset the core. The core keeps decoding with its last configuration until the next handshake brings the reset values of ``CTRL`` and ``RADIO_EN``, and its counters keep counting. The fabric copies of the counters read 0 until the next snapshot.
+``ahb_hresetn`` is sampled at ``fab_clk`` like any AHB input. While it is low the fabric registers hold their reset values, ``ahb_hreadyout`` is high and no transfer is taken. The first transfer after its release, in the first cycle in which ``ahb_hresetn`` is sampled high, is taken. A fabric reset does not reset the core. The core keeps decoding with its last configuration until the next handshake brings the reset values of ``CTRL`` and ``RADIO_EN``, and its counters keep counting. The fabric copies of the counters and ``STATUS.SNAPSHOTS`` read 0 until the next snapshot.
 
 A handshake whose other side resets half-way is abandoned and started again: the side that stays out of reset waits until the other side's handshake signal is low, and the next transfer carries the current values. No half-written configuration or snapshot is ever used.
 

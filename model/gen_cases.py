@@ -327,6 +327,8 @@ class Ppdu:
         self.channels = {}
         self.amplitude = (2, 7)
         self.sigma = 0.0
+        self.extremes = None
+        self.categories = {}
         self.clean = True
         self.cc_order = list(range(channel_count(fmt, bw, mode)))
         self.copies = copy_count(fmt, bw, mode)
@@ -443,6 +445,8 @@ class Ppdu:
         return value
 
     def soft(self, cc, symbol):
+        if self.extremes is not None:
+            return self.extreme_soft(cc, symbol)
         sent, sent_owner = self.transmit[cc][symbol]
         garbage = self.channels[cc].garbage
         low, high = self.amplitude
@@ -458,6 +462,32 @@ class Ppdu:
             if self.sigma:
                 value = int(round(value + self.rng.gauss(0.0, self.sigma)))
             values.append(max(-8, min(7, value)))
+        return values
+
+    # outside the common blocks a soft bit is -8, +7 or 0 in every copy of its symbol, so that
+    # copy sums saturate, or a fresh value in each copy; the decoder then sits on near ties
+    # and shows small changes in the sums, while the common blocks stay clean
+    def extreme_soft(self, cc, symbol):
+        sent, sent_owner = self.transmit[cc][symbol]
+        commons = [(start, start + length) for kind, start, length in self.channels[cc].layout if kind != 'user']
+        if (cc, symbol) not in self.categories:
+            self.categories[cc, symbol] = [self.rng.random() for _ in range(self.shape.soft_bits)]
+        negative, positive, zero = self.extremes
+        values = []
+        for m, pick in enumerate(self.categories[cc, symbol]):
+            position = m % self.shape.coded_bits
+            step = sent_owner[position][0]
+            if any(start <= step < end for start, end in commons):
+                magnitude = self.rng.randint(4, 7)
+                values.append(magnitude if sent[position] else -magnitude)
+            elif pick < negative:
+                values.append(-8)
+            elif pick < negative + positive:
+                values.append(7)
+            elif pick < negative + positive + zero:
+                values.append(0)
+            else:
+                values.append(self.rng.randint(-8, 7))
         return values
 
     def packet(self, cc, copy, symbol):
@@ -585,16 +615,18 @@ def stray(rng, count):
 
 
 class Segment:
-    def __init__(self, check='exact', config=None, counters=True, latency=False, reset=False):
+    def __init__(self, check='exact', config=None, counters=True, latency=False, reset=False, scan_reset=False):
         self.check = check
         self.config = config
         self.counters = counters
         self.latency = latency
         self.reset = reset
+        self.scan_reset = scan_reset
         self.items = []
         self.ppdus = []
         self.expect_failures = []
         self.lone = None
+        self.lone_start = 0
 
     def add(self, packets):
         self.items += beats(packets)
@@ -851,6 +883,8 @@ def write_run(run, check=None):
         stim.append('S %d' % number)
         if segment.config is not None:
             stim.append('P %08x %08x' % segment.config)
+        if segment.scan_reset:
+            stim.append('A scan_reset')
         for item in segment.items:
             if item[0] == 'B':
                 stim.append('B %d %d %016x' % (item[1], item[2], item[3]))
@@ -876,8 +910,8 @@ def write_run(run, check=None):
         if segment.latency:
             _, _, _, _, chunk, length = result['records'][0]
             lone = segment.lone
-            last_row = 32 * ((length - 1) // 32)
-            merged = last_row // lone.shape.steps != (length - 1) // lone.shape.steps
+            last_row = segment.lone_start + 32 * ((length - 1) // 32)
+            merged = last_row // lone.shape.steps != (segment.lone_start + length - 1) // lone.shape.steps
             cycles = sigx_model.latency(chunk, length, lone.dcm or lone.mcs == 15, merged)
             expect.append('L %d %d %d' % (cycles, chunk, length))
         if segment.counters:
@@ -950,6 +984,19 @@ def build_latency():
         segment = run.segment(latency=True)
         segment.add(ppdu.all_packets())
         segment.lone = ppdu
+
+    # a user block whose count came back while the design went idle, on a queue of the upper
+    # subblocks; its one row begins in the symbol before its last step
+    for radio, cc in [(4, 2), (7, 3)]:
+        targets = {c: 1 if c == cc else 0 for c in range(4)}
+        ppdu = Ppdu(rng, radio, EHT, 3, 0, 1).set_ofdma(*targeted_allocation(rng, EHT, 3, targets)).finish(symbols=3)
+        segment = run.segment(latency=True)
+        segment.add(ppdu.symbol_packets(0) + ppdu.symbol_packets(1))
+        segment.add_items([('G', 600)])
+        last = ppdu.symbol_packets(2)
+        segment.add([p for p in last if p['cc'] != cc] + [p for p in last if p['cc'] == cc])
+        segment.lone = ppdu
+        segment.lone_start = [start for kind, start, _ in ppdu.channels[cc].layout if kind == 'user'][0]
     return run
 
 
@@ -993,6 +1040,65 @@ def build_formats():
     for ppdu in ppdus:
         streams[ppdu.radio].append(ppdu)
     run.segment().add(interleave(streams))
+
+    # short ppdus back to back on all 64 queues at the slow rates, so that counts come back
+    # while later blocks and the next ppdu's first block wait, with padding after the last user block
+    rng = random.Random(113)
+    streams = [[] for _ in range(8)]
+    for radio in range(8):
+        for n in range(3):
+            pick = (radio + n) % 6
+            mcs = [15, 0, 1][(radio + 2 * n) % 3]
+            padding = rng.choice([0, 13, 32, 60, 110])
+            if pick in (0, 3):
+                targets = {cc: rng.choice([0, 1, 1, 2, 3, 4, 5]) for cc in range(8)}
+                ppdu = ofdma_ppdu(rng, radio, EHT, 4, mcs, targets=targets, padding=padding, most=32, allow_empty=True)
+            elif pick == 1:
+                ppdu = full_ppdu(rng, radio, EHT, rng.randint(0, 4), 1, mcs, padding=padding)
+            elif pick == 2:
+                ppdu = full_ppdu(rng, radio, EHT, rng.randint(1, 4), 2, mcs, total=rng.randint(2, 5), padding=padding)
+            elif pick == 4:
+                targets = {cc: rng.choice([1, 2, 3]) for cc in range(4)}
+                ppdu = ofdma_ppdu(rng, radio, EHT, 3, mcs, targets=targets, padding=padding, most=32)
+            else:
+                ppdu = full_ppdu(rng, radio, HE, rng.randint(0, 3), 1, 0, dcm=1, total=rng.randint(1, 5), padding=padding)
+            streams[radio].append(ppdu)
+    run.segment().add(interleave(streams))
+
+    # short ppdus back to back on a few queues, with pauses between symbols, so that a count
+    # comes back while the next ppdu's first or common block is still filling
+    rng = random.Random(114)
+    segment = run.segment()
+    streams = []
+    for radio in range(4):
+        stream = []
+        for n in range(8):
+            pick = rng.randint(0, 4)
+            mcs = rng.choice([15, 15, 0])
+            padding = rng.choice([0, 0, 13, 26, 40, 60])
+            if pick == 0:
+                ppdu = full_ppdu(rng, radio, EHT, 0, 2, mcs, total=rng.randint(1, 3), padding=padding)
+            elif pick == 1:
+                ppdu = full_ppdu(rng, radio, EHT, 0, 1, mcs, padding=padding)
+            elif pick == 2:
+                ppdu = ofdma_ppdu(rng, radio, EHT, 0, mcs, targets={0: rng.randint(1, 3)}, padding=padding, most=32)
+            elif pick == 3:
+                ppdu = ofdma_ppdu(rng, radio, HE, 0, 0, dcm=1, targets={0: rng.randint(1, 3)}, padding=padding, most=32)
+            else:
+                ppdu = full_ppdu(rng, radio, HE, 0, 1, 0, dcm=1, total=rng.randint(1, 3), padding=padding)
+            stream.append(ppdu)
+        streams.append(stream)
+    position = [0] * len(streams)
+    while any(streams):
+        for r, stream in enumerate(streams):
+            if not stream:
+                continue
+            segment.add(stream[0].symbol_packets(position[r]))
+            segment.add_items([('G', rng.choice([0, 5, 10, 20, 40, 80]))])
+            position[r] += 1
+            if position[r] == stream[0].symbols:
+                stream.pop(0)
+                position[r] = 0
     return run
 
 
@@ -1234,6 +1340,9 @@ def build_reset_core():
     run = Run('reset_core', intact=True)
     run.segment(check='subset', counters=False).add(mixed(rng, range(4), 3))
     run.segment(reset=True).add(mixed(rng, range(2, 6), 2))
+
+    # a core_rst_n pulse under scan_mode, which holds the synchronized reset inactive
+    run.segment(scan_reset=True).add(mixed(random.Random(117), range(8), 2))
     return run
 
 
@@ -1324,12 +1433,62 @@ def build_review():
     return run
 
 
+def build_saturation():
+    rng = random.Random(111)
+    run = Run('saturation', intact=True)
+    streams = [[] for _ in range(8)]
+    mixes = [(0.0, 0.0, 0.0), (0.4, 0.2, 0.4), (0.3, 0.2, 0.1), (0.45, 0.25, 0.3)]
+
+    def add(ppdu, mix):
+        ppdu.extremes = mix
+        ppdu.clean = False
+        streams[ppdu.radio].append(ppdu)
+
+    # he compressed gives a record of every user field as decoded; eight users at 20 MHz fill every interleaver row
+    for i, (mcs, dcm) in enumerate(HE_MCS):
+        for bw in (3, 2, 0):
+            total = 8 if bw == 0 else rng.randint(5, 8)
+            add(full_ppdu(rng, (3 * i + bw) % 8, HE, bw, 1, mcs, dcm, total=total, padding=rng.randint(0, 40)),
+                mixes[(i + bw) % 4])
+    for i in range(8):
+        add(full_ppdu(rng, i, HE, 0, 1, 5, total=8), mixes[i % 4])
+
+    # he ofdma at 160 MHz sums four copies behind a clean common block, with more of the
+    # widest rows and of the dual carrier halves
+    for i, (mcs, dcm) in enumerate(HE_MCS + [(5, 0), (3, 1), (5, 0), (4, 1)] * 3):
+        targets = {cc: rng.randint(6, 14) for cc in range(2)}
+        add(ofdma_ppdu(rng, i % 8, HE, 3, mcs, dcm, targets=targets, padding=rng.randint(0, 40), most=32),
+            mixes[i % 4] if i < 10 else mixes[1 + i % 3])
+
+    # the block does not check the number of copies, so he sums also take six, which lets
+    # the widest rows saturate high as well as low
+    for i in range(16):
+        mcs = [5, 5, 5, 4, 5, 5, 5, 3][i % 8]
+        if i % 2:
+            ppdu = full_ppdu(rng, i % 8, HE, 0, 1, mcs, total=8)
+        else:
+            ppdu = ofdma_ppdu(rng, i % 8, HE, 0, mcs, targets={0: rng.randint(6, 9)}, most=32)
+        ppdu.copies = 6
+        add(ppdu, [(0.2, 0.4, 0.4), (0.25, 0.35, 0.4)][(i // 2) % 2])
+
+    # eht non-ofdma mu-mimo reaches eight copies and su sixteen
+    for i, mcs in enumerate(EHT_MCS):
+        for bw, mode in ((4, 2), (3, 2), (4, 1)):
+            total = 1 if mode == 1 else rng.randint(5, 8)
+            add(full_ppdu(rng, (5 * i + bw + mode) % 8, EHT, bw, mode, mcs, total=total, padding=rng.randint(0, 40)),
+                mixes[(i + mode) % 4])
+
+    run.segment().add(interleave(streams))
+    return run
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     started = time.time()
     print('decoder check: %d blocks' % check_decoder(random.Random(100)))
     builders = [build_workload, build_paced, build_latency, build_formats, None, build_backpressure,
-                build_malformed, build_reset_core, build_reset_fabric, build_registers, build_review]
+                build_malformed, build_reset_core, build_reset_fabric, build_registers, build_review,
+                build_saturation]
     for builder in builders:
         begin = time.time()
         if builder is None:

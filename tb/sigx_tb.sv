@@ -18,6 +18,9 @@ module sigx_tb;
   localparam int QUIET_CYCLES = 200;
   localparam int WATCHDOG_CYCLES = 1000000;
   localparam int MAX_ERROR_LINES = 12;
+  localparam int POOL_SLOTS = 128;
+  localparam int FRESH_SNAPSHOTS = 4;
+  localparam int SCAN_RESET_CYCLES = 20;
 
   // ports
   logic          core_clk = 0;
@@ -170,6 +173,7 @@ module sigx_tb;
   int          segment_received [$];
   int          segment_latency [$];
   string       segment_block [$];
+  bit          segment_scan_reset [$];
   int          segment_count = 0;
 
   // expected records, linked into one ordered list per queue
@@ -236,6 +240,7 @@ module sigx_tb;
           segment_received.push_back(0);
           segment_latency.push_back(-1);
           segment_block.push_back("");
+          segment_scan_reset.push_back(0);
           segment_count++;
         end
         "P": begin
@@ -255,6 +260,11 @@ module sigx_tb;
           item_kind.push_back("B");
           item_value.push_back(first * 2 + second);
           item_data.push_back(data);
+        end
+        "A": begin
+          if (line != "A scan_reset" || segment_count == 0 || item_kind.size() != segment_first[segment_count - 1])
+            stop_run({path, ": misplaced or unknown line '", line, "'"});
+          segment_scan_reset[segment_count - 1] = 1;
         end
         "G": begin
           count = $sscanf(line, "G %d", first);
@@ -628,7 +638,7 @@ module sigx_tb;
   endtask
 
   function automatic void track_core_reset();
-    if (core_rst_n === 1) begin
+    if (core_rst_n === 1 || scan_mode === 1) begin
       reset_low_edges = 0;
       reset_high_edges++;
       if (reset_high_edges == 2)
@@ -765,6 +775,13 @@ module sigx_tb;
     end
   endtask
 
+  // the snapshot count restarts from 0 with the fabric reset, and a few fab_clk cycles
+  // later only a snapshot or two can have been taken
+  function automatic void check_fresh_snapshots(logic [31:0] status, string after);
+    if (status[31:16] >= FRESH_SNAPSHOTS)
+      void'(report($sformatf("STATUS.SNAPSHOTS reads %0d just after the %s", status[31:16], after)));
+  endfunction
+
   // segment steps
   task automatic apply_settings(int segment);
     if (!segment_has_settings[segment])
@@ -826,6 +843,8 @@ module sigx_tb;
     wait_snapshot(status);
     if (status[0] !== 1)
       void'(report("STATUS.CORE_READY is 0 with the design idle"));
+    if (status[15:8] !== 8'(POOL_SLOTS))
+      void'(report($sformatf("STATUS.FREE_SLOTS is %0d with the design idle, expected %0d", status[15:8], POOL_SLOTS)));
     for (int i = 0; i < check_segment.size(); i++)
       if (check_segment[i] == segment) begin
         ahb_read(check_offset[i], data);
@@ -849,9 +868,30 @@ module sigx_tb;
       void'(report($sformatf("segment %0d (%s) latency %0d, expected %0d", segment, segment_block[segment], latency_cycles, segment_latency[segment])));
   endtask
 
+  // scan_mode holds the synchronized core reset inactive, so a core_rst_n pulse under it
+  // must lose no record and clear no counter
+  task automatic pulse_reset_in_scan_mode(int segment);
+    while (beats_accepted < segment_beats[segment] / 2)
+      @(negedge core_clk);
+    @(posedge core_clk);
+    #(drive_delay);
+    scan_mode = 1;
+    repeat (2) @(posedge core_clk);
+    #(core_period * 0.37);
+    core_rst_n = 0;
+    repeat (SCAN_RESET_CYCLES) @(posedge core_clk);
+    #(core_period * 0.61);
+    core_rst_n = 1;
+    repeat (8) @(posedge core_clk);
+    #(drive_delay);
+    scan_mode = 0;
+  endtask
+
   task automatic run_segment(int segment);
     apply_settings(segment);
     start_driver(segment);
+    if (segment_scan_reset[segment])
+      pulse_reset_in_scan_mode(segment);
     wait_driver();
     wait_records(segment);
     if (is_latency)
@@ -935,10 +975,12 @@ module sigx_tb;
     ahb_add(0, ADDR_ID, '0);
     ahb_add(0, ADDR_CTRL, '0);
     ahb_add(0, ADDR_RADIO_EN, '0);
+    ahb_add(0, ADDR_STATUS, '0);
     ahb_run();
     check_op(1, '1, ID_VALUE);
     check_op(2, 32'h3, 32'h3);
     check_op(3, 32'hff, 32'hff);
+    check_fresh_snapshots(op_rdata[4], "fabric reset");
     current_ctrl = 32'h3;
     current_radio_en = 32'hff;
 
@@ -954,7 +996,11 @@ module sigx_tb;
   endtask
 
   task automatic check_registers();
+    logic [31:0] status;
+
     // reset values and counters
+    ahb_read(ADDR_STATUS, status);
+    check_fresh_snapshots(status, "power-up reset");
     expect_read(ADDR_ID, '1, ID_VALUE);
     expect_read(ADDR_CTRL, 32'h3, 32'h3);
     expect_read(ADDR_RADIO_EN, 32'hff, 32'hff);

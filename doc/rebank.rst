@@ -1,0 +1,53 @@
+Memory rebank
+=============
+
+The memory release withdrew the 256x256 single-port shape that the soft-bit buffer had been planned on (two macros, 131,072 bits, double-buffered). The buffer is now four 256x128 single-port macros, addressed together, so a buffer row of 512 bits still comes from one address. The decision memories (four 128x64 two-clock register files, one per decoder) and the record queue (two 256x64 macros, 256 records) are unchanged. The kit script removes every view of the withdrawn shape from the run-time copy of the platform, so an instance of it fails synthesis with an unknown module.
+
+Macro placement
+---------------
+
+The four buffer macros form one band at mid-height in two back-to-back pairs. The west pair has its pins on the west and centre channels, and the east pair on the centre and east channels, so each macro's M4 pins face logic. The row address register, the write row register and the capture register sit in the three channels, and the broadcast bus runs north and south from the centre to the decoders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - macro
+     - orientation
+     - place
+   * - buffer banks 0 and 2
+     - R0
+     - west macro of each pair, pins facing the west and the centre channel
+   * - buffer banks 1 and 3
+     - MY
+     - east macro of each pair, pins facing the centre and the east channel
+   * - decision memories
+     - MY (west), R0 (east)
+     - at the die edge, two above the band and two below, pins facing their decoders
+   * - record queue
+     - MY and R0
+     - a facing pair in the south-east, pins on a shared 8.6 um channel
+
+Read latency
+------------
+
+The plan kept the read at four cycles from the registered row address to the decoders' branch-metric registers, without write contention. The RTL keeps exactly four: row address register, macro address latch, capture register, the decoder's row register and its branch-metric registers. An assertion checks the four-cycle path in every simulation, and the ``latency`` bench run measures it at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - plan
+     - measured
+   * - soft-buffer read path, cycles
+     - at most 4
+     - 4 (``latency`` run on RTL, ``FIGURE soft_read_latency_cycles``)
+   * - longest wait of a read behind writes, cycles
+     - not planned
+     - 2 (soft-bit buffer unit bench)
+   * - lone block, last ingress beat to first record, cycles
+     - not planned
+     - 91 (``latency`` run on RTL)
+
+The read path has not yet been timed with a clock tree and routed wires, and the macros have only a typical-corner Liberty view, so any timing figure of this path is an estimate until the routed sign-off run.
