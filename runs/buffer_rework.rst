@@ -80,6 +80,6 @@ Each edge of the four-cycle path except the last has more than half a cycle to s
 Open after this run
 -------------------
 
-- Setup slack -157 ps against the issue's bound of -50 ps: the buffer's header stage and the reset fan-out need RTL changes (a pipelined length decision and a reset register per unit).
+- Setup slack -157 ps against the trial-netlist bound of -50 ps (5% of the period): the buffer's header stage and the reset fan-out need RTL changes (a pipelined length decision and a reset register per unit).
 - SLVT share 30.0% against at most 28%: repair used SLVT freely.
 - Cells: 169,546 placed against about 50,000.

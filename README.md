@@ -32,7 +32,7 @@ Closed: specification and review table, reference model and case generator, full
 Open, each listed in [signoff/pending](signoff/pending) or below:
 
 - The design is more than three times its planned size. The soft-bit buffer holds its 64 queue states and 128 slot lists in flip-flops (74,629 placed cells against a plan of 4,000), each decoder maps to about 17,000 cells against 7,500 and the combiner to 16,100 against 4,500. Synthesis runs with -noabc, which roughly doubles every unit's count against a mapping with ABC.
-- Placed setup slack is -157 ps, in the buffer's block-length decision and the core reset's fan-out; the issue's bound is -50 ps.
+- Placed setup slack is -157 ps, in the buffer's block-length decision and the core reset's fan-out; the trial-netlist bound is -50 ps (5% of the period).
 - SLVT is 30.0% of cells after placement, over the 28% limit.
 - Mutants: 25 of 30 caught over all modules (83%, 85% needed); the control-logic draw passes.
 - EHT multiple-RU (MRU) allocation codes are not resolved: a content channel that uses one is reported as a lost common field (doc/formats.rst, EHT subfields).
