@@ -54,8 +54,9 @@ foreach inst [$block getInsts] {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set domain [domain_of [[$inst findITerm CLK] getNet]]
-        lappend flops [list $inst $x $y $domain]
+        set clock_net [[$inst findITerm CLK] getNet]
+        set domain [domain_of $clock_net]
+        lappend flops [list $inst $x $y $domain [$clock_net getName]]
     }
 }
 set flop_count [llength $flops]
@@ -86,19 +87,32 @@ for {set c 0} {$c < $column_count} {incr c} {
     lappend columns $column
 }
 
-# inside each window, flops of the running domain first, so that a chain changes domain seldom
+# inside each window, flops of the running domain first, so that a chain changes domain seldom, and
+# within a domain the flops of one clock net (one clock gate's branch) together, the running net first:
+# after the tree, branches arrive tens of picoseconds apart, and a scan input fed from another branch is
+# a hold miss, while one fed from its own branch is not
 proc cluster {members window} {
     set ordered {}
     set running core_clk
+    set running_net ""
     for {set start 0} {$start < [llength $members]} {incr start $window} {
-        set groups [dict create $running {}]
+        set groups [dict create $running [dict create $running_net {}]]
         foreach member [lrange $members $start [expr {$start + $window - 1}]] {
-            dict lappend groups [lindex $member 3] $member
+            lassign $member inst x y domain net
+            if {![dict exists $groups $domain]} {
+                dict set groups $domain [dict create]
+            }
+            set nets [dict get $groups $domain]
+            dict lappend nets $net $member
+            dict set groups $domain $nets
         }
-        dict for {domain group} $groups {
-            if {[llength $group] > 0} {
-                lappend ordered {*}$group
-                set running $domain
+        dict for {domain nets} $groups {
+            dict for {net group} $nets {
+                if {[llength $group] > 0} {
+                    lappend ordered {*}$group
+                    set running $domain
+                    set running_net $net
+                }
             }
         }
     }
@@ -161,6 +175,7 @@ foreach flop $flops {
 
 # stitch
 set lockups 0
+set branch_changes 0
 for {set k 0} {$k < $chain_count} {incr k} {
     set members [concat [lindex $columns [expr {2 * $k}]] [lindex $columns [expr {2 * $k + 1}]]]
     set members [move_to_front [move_to_back [cluster $members $window]]]
@@ -210,10 +225,17 @@ for {set k 0} {$k < $chain_count} {incr k} {
     $port connect $port_net
     place_near $buffer [[$previous_inst getBBox] xMin] [[$previous_inst getBBox] yMin]
 
+    set last_net ""
+    foreach member $members {
+        if {$last_net ne "" && [lindex $member 4] ne $last_net} {
+            incr branch_changes
+        }
+        set last_net [lindex $member 4]
+    }
     puts [format "scan_stitch: chain %2d, %4d flops, first at y %.1f um, last at y %.1f um" $k [llength $members] \
         [expr {double([lindex $members 0 2]) / $dbu}] [expr {double([lindex $members end 2]) / $dbu}]]
 }
-puts "scan_stitch: $lockups lockup latches"
+puts "scan_stitch: $lockups lockup latches, $branch_changes scan inputs fed from another clock net"
 
 # ties that drive nothing now
 set removed 0
