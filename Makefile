@@ -73,12 +73,12 @@ cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/read_libs.tcl
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
 
-$(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/vt_recover.tcl constraints/sigx_func.sdc constraints/sigx_flow.sdc
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/hold_repair.tcl flow/vt_recover.tcl constraints/sigx_func.sdc constraints/sigx_flow.sdc
 	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_2_cts_repair.log
 
 route: $(BUILD)/5_2_route.odb
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/hold_repair.tcl
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl

@@ -20,7 +20,10 @@ source flow/vt_recover.tcl
 recover_vt 150
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+source flow/hold_repair.tcl
+hold_profile "after the tree, before hold repair"
+repair_hold_rounds 10 4
+hold_profile "after hold repair"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -23,7 +23,10 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+source flow/hold_repair.tcl
+hold_profile "at global route, before hold repair"
+repair_hold_rounds 10 3
+hold_profile "at global route, after hold repair"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
