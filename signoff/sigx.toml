@@ -1,6 +1,9 @@
 include = "signoff/sigx.limits.toml"
 design = "design.json"
 
+# time-outs are five times the default, since the routed block holds about 230,000 instances before fill
+patience = 5
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
@@ -109,3 +112,6 @@ reason = "a transfer is taken on HTRANS[1] alone; every access is a 32-bit word,
 what = "unread_input"
 names = ["ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no writable register has bits above 7"
+
+[power]
+workload = "test=workload"
