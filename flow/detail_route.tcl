@@ -3,19 +3,23 @@ source flow/read_libs.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# DRT_ITERATIONS and ANTENNA_ROUNDS cut a run short for a first pass: the router needs about 48 GB here,
+# and on a 47 GB machine with swap its first iteration takes 50 minutes
+set iterations [expr {[info exists ::env(DRT_ITERATIONS)] ? $::env(DRT_ITERATIONS) : 64}]
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
 file mkdir build/flow/reports
 detailed_route -output_drc build/flow/reports/5_2_route_drc.rpt \
-    -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+    -droute_end_iter $iterations -drc_report_iter_step 5 -verbose 1
 
 # kept before antenna repair: the kit has no diode cell, and a failed repair would lose the route
 write_db build/flow/5_2_route_drt.odb
 
 # antennas left after routing
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {$rounds < $antenna_rounds && [check_antennas]} {
     repair_antennas
     detailed_route -output_drc build/flow/reports/5_2_route_drc.rpt \
-        -droute_end_iter 64 -verbose 1
+        -droute_end_iter $iterations -verbose 1
     incr rounds
 }
 check_antennas -report_file build/flow/reports/5_2_antennas.rpt
