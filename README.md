@@ -10,7 +10,7 @@ The specification is in [doc/](doc/specification.rst), with the port-level inter
 
 ## Status
 
-Not signed off. The trial-netlist milestone is closed. The first full pass has reached global routing with no overflow (run 5, a rebuild of the frozen RTL from an empty build folder) but not detailed routing: no routed database, GDS or whole `signoff` run exists yet. Hold repair after the clock tree takes most of the flow's time, and the full flow with a sign-off run does not yet fit in a working day ([runs/full_rebuild.rst](runs/full_rebuild.rst)).
+Not signed off. The trial-netlist milestone is closed. The first full pass (run 6, a rebuild of the frozen RTL from an empty build folder) now closes setup and hold after the clock tree and at global routing, with no overflow, and reaches detailed routing. The router needs about 48 GB on this design and took 50 minutes for its first iteration, which left 62,442 DRC violations. No clean routed database, GDS or whole `signoff` run exists yet ([runs/first_route.rst](runs/first_route.rst)).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -28,12 +28,13 @@ Not signed off. The trial-netlist milestone is closed. The first full pass has r
 | scan chains | 32, balanced within 10% | 32 of 820 or 821 flops (0.1%), 350 lockup latches, ends within 12 um of the south edge | run 4, `scripts/scan_chains.py` |
 | scan shift through every chain | all 32 | 32 of 32 on the stitched netlist (runs 3 and 4) | run 4, `scripts/scan_shift.py` |
 | no unknown control output after reset | none | none | `scripts/xcheck.py` on RTL |
-| setup and hold after the clock tree | not negative | setup -39.2 ps, hold -97.5 ps at the fast corner, after 15,365 hold buffers | runs 4 and 5 |
-| global-route overflow | none | 0 on every layer, 1,653,790 um | run 5 |
-| setup at global route, slow corner | not negative | -2.5 ps after repair (-61.2 before) | run 5 |
+| setup and hold after the clock tree | not negative | setup -7.6 ps (TNS -21 ps), hold +8.8 ps at the fast corner, after 7,725 HB4 delay cells | run 6 |
+| global-route overflow | none | 0 on every layer | run 6 |
+| setup and hold at global route | not negative | setup +0.01 ps after repair, -12.1 ps (TNS -49 ps) after hold repair; hold +10.0 ps | run 6 |
+| detailed routing | no DRC violation | 62,442 after the first iteration; not converged | run 6 |
 | signal layers | M1 to M7 | M2 to M7 set for routing estimates | run 4 |
 
-Bench figures come from the commit that carries this README; run 3 is commit 56652f1, run 4 commit 6603e9f and run 5 commit e2ca0a0 ([runs/runs.rst](runs/runs.rst)). The decoder count is 3 (nine SRAMs): no decoder count brings the design near 50,000 cells, and three decoders sustain the rate.
+Bench figures come from the commit that carries this README; run 3 is commit 56652f1, run 4 commit 6603e9f, run 5 commit e2ca0a0 and run 6 commit 574eba7 (its detailed-route stage d30d19f) ([runs/runs.rst](runs/runs.rst)). The decoder count is 3 (nine SRAMs): no decoder count brings the design near 50,000 cells, and three decoders sustain the rate.
 
 ### RTL freeze
 
@@ -41,15 +42,16 @@ The RTL is frozen at commit 6603e9f. Run 4 measured 21,948 um2 of synthesized ce
 
 ### Closed
 
-Specification and review table, reference model and case generator, full RTL, self-checking testbench with twelve runs, coverage in CI, constraints for both modes and the flow's own SDC, the kit script, and the flow through placement with its CI gate and floorplan check (issue of the trial netlist). Scan stitching with lockup latches, the scan shift simulation and chain check, the SLVT and unknown-state checks, the clock tree with the macro clock pins on the register tree, the SDC read again after the tree, repair at both corners, and the clock report (`make clock-report`).
+Specification and review table, reference model and case generator, full RTL, self-checking testbench with twelve runs, coverage in CI, constraints for both modes and the flow's own SDC, the kit script, and the flow through placement with its CI gate and floorplan check (issue of the trial netlist). Scan stitching with lockup latches, the scan shift simulation and chain check, the SLVT and unknown-state checks, the clock tree with the macro clock pins on the register tree, the SDC read again after the tree, repair at both corners, and the clock report (`make clock-report`). Scan chains ordered by clock net inside each window, and hold repair in rounds with the HB delay cells, which closes hold after the tree and at global routing (run 6).
 
 ### Open
 
 Each is listed in [signoff/pending](signoff/pending) or below.
 
-- Detailed routing, antenna repair, fill, the GDS and the hand-off views: the stages exist (`make route final gds views`), but no run has completed them. Run 5's global routing has no overflow; its hold repair at global route had not finished when the session ended. Run 3's global routing did not leave its overflow iterations; its database had a 26,905-pin scan-enable net and tie nets of up to 9,474 pins, which the flow since run 4 removes.
+- Detailed routing, antenna repair, fill, the GDS and the hand-off views: the stages exist (`make route final gds views`), but no run has completed them cleanly. The router's memory grows with the routed area, not with its thread count, to about 48 GB, and the kernel stopped it twice on this 47 GB machine. With a 64 GB swap file added to the machine, its first iteration took 50 minutes and left 62,442 violations, mostly end-of-line keep-out and spacing on M2 and M3. A full route at 64 iterations needs a machine with more memory, or the swap file and several hours.
 - The whole `signoff run signoff/sigx.toml` in both modes at every corner, gate-level simulation on the final netlist, power and static IR drop: not run, since no routed database exists. The gate-level bench of commit 56652f1 passed on run 3's synthesized and globally placed netlists (24 of 24 items).
-- Hold after the clock tree: runs 4 and 5 end at -97.5 ps at the fast corner after 15,365 hold buffers, and 5,444 endpoints fail again at global route. Before repair, 5,898 of the 7,250 misses are scan inputs between branches of the tree and 630 are the soft-bit buffer macros' write data, whose clock comes from the read-address register's branch about 50 ps after the write-data registers' clock. The 883 clock gates get a tree of their own, clocked up to 335 ps before the registers that drive their enables.
+- Hold depends on repair: before it, 5,798 endpoints miss hold after the tree, 3,624 of them scan inputs. The clock paths of neighbouring flops part just below the root buffer, and the 5% early and late derates alone then take about 30 ps at the fast corner. Of four tree changes tried on run 6's placement, none cut the misses ([runs/first_route.rst](runs/first_route.rst)).
+- The 883 clock gates get a tree of their own, clocked up to 335 ps before the registers that drive their enables; the enable pins hold the worst setup paths before repair (-251 ps).
 - The design is more than three times its planned size: the soft-bit buffer keeps its 64 queue states and 128 slot lists in flip-flops (75,280 synthesized cells against a plan of 4,000), each decoder maps to about 18,000 cells against 7,500 and the combiner to 17,100 against 4,500.
 - After SLVT recovery and repair many paths sit near zero slack at placement (the add-compare-select loop at +0.7 ps), which leaves little for the tree and the routed wires.
 - EHT multiple-RU (MRU) allocation codes are not resolved: a content channel that uses one is reported as a lost common field (doc/formats.rst, EHT subfields).
@@ -82,6 +84,7 @@ make ci-flow       # kit, synthesis, floorplan, power grid, scan swap, global pl
 make place         # placement with setup repair and SLVT recovery
 make cts           # clock trees, then repair at both corners on the built trees
 make route final gds   # global and detailed routing, fill, final database, stream-out
+DRT_ITERATIONS=1 ANTENNA_ROUNDS=0 make route   # a first pass: the router's first two iterations only
 make views         # hand-off views: GDS, LEF abstract, netlist, SDC, Liberty and SPEF at each corner
 make signoff       # every stage, the views, the whole signoff run and the project's own checks
 make cell-counts   # cells per unit after synthesis and placement
@@ -90,4 +93,4 @@ make scan-chains scan-shift check-slvt xcheck   # own checks (SCAN_DB=..., SCAN_
 make cases         # regenerate tests/cases from the model
 ```
 
-The test command is `make test`. CI (`.ci/run`) runs it on every landing, then the flow through global placement and scan stitching, `signoff run --early` on the stitched database, the floorplan check with its self-test on a broken copy, the unknown-state check with its self-test, the scan scripts on a small hand-written case with their self-tests, and the SLVT check's self-test.
+Detailed routing needs about 48 GB of memory; on a smaller machine, add swap before `make route`. The test command is `make test`. CI (`.ci/run`) runs it on every landing, then the flow through global placement and scan stitching, `signoff run --early` on the stitched database, the floorplan check with its self-test on a broken copy, the unknown-state check with its self-test, the scan scripts on a small hand-written case with their self-tests, and the SLVT check's self-test.
