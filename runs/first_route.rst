@@ -11,7 +11,7 @@ Inside each window of 24 flops, ``flow/scan_stitch.tcl`` now orders the flops by
 Hold repair
 -----------
 
-In runs 4 and 5, one ``repair_timing -hold`` call ended at -97.5 ps after 15,365 BUFx2 cells, and a second call at global route ran for over 80 minutes. The resizer backs out an insertion that worsens the worst setup slack, and its progress test then sees no inserted buffers, so the call can end after one sweep over the endpoints. A BUFx2 adds only a few picoseconds at the fast corner, so one sweep does not reach -100 ps. ``flow/hold_repair.tcl`` frees the RVT HB1 to HB4 delay cells for the repair only, repeats the call while each round takes back at least a tenth of the TNS, and counts misses by library pin before and after.
+In runs 4 and 5, one ``repair_timing -hold`` call ended at -97.5 ps after 15,365 BUFx2 cells, and a second call at global route ran for over 80 minutes. In the resizer's source, an insertion that worsens the worst setup slack is backed out and the count of inserted buffers is reset with it, so the progress test can end the call after one sweep over the endpoints. A BUFx2 adds only a few picoseconds at the fast corner, so one sweep does not reach -100 ps. ``flow/hold_repair.tcl`` frees the RVT HB1 to HB4 delay cells for the repair only, repeats the call while each round takes back at least a tenth of the TNS, and counts misses by library pin before and after.
 
 .. code-block:: text
 
