@@ -7,7 +7,11 @@ read_sdc constraints/sigx_flow.sdc
 
 # signals on M2 to M7 over the pins on M1; clock nets from M4 up; M8 and M9 carry only the grid
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# run 6 left 41,143 of its 62,442 first-iteration DRC violations on M2, which carried 47.7% of its
+# global-route capacity against 20% on M4 and 26% on M5: M2 and M3 keep more room for pin access
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
 file mkdir build/flow/reports
 pin_access
 global_route -congestion_iterations 50 -verbose \
