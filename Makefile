@@ -28,7 +28,7 @@ $(KIT)/.made: flow/make_kit.py
 
 synth: $(BUILD)/1_synth.odb
 
-$(BUILD)/1_synth.odb: $(KIT)/.made flow/config.mk constraints/sigx_func.sdc design.json $(RTL)
+$(BUILD)/1_synth.odb: $(KIT)/.made flow/config.mk flow/synth_names.tcl constraints/sigx_func.sdc design.json $(RTL)
 	rm -rf $(BUILD)/orfs
 	mkdir -p $(LOGS)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES) \

@@ -31,6 +31,9 @@ export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# flops keep the rtl's names and encodings, so that the netlist's registers pair with the rtl's
+export SYNTH_CANONICALIZE_TCL = $(SIGX_ROOT)/flow/synth_names.tcl
+
 # per-queue state arrays (64 x 71 bits in the soft-bit buffer) are meant to be flops
 export SYNTH_MEMORY_MAX_BITS = 8192
 
