@@ -1,8 +1,14 @@
 read_db build/flow/5_2_route.odb
 source flow/read_libs.tcl
 
-# filler and decap in the gaps
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# filler and decap in the gaps, in each threshold flavor, since the filler must match its neighbours' implant (DPL-0050)
+set fillers {}
+foreach flavor {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$flavor
+    }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
