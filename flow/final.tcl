@@ -22,9 +22,9 @@ set ::clock_tree_built 1
 read_sdc constraints/sigx_func.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file build/kit/asap7/rcx_patterns.rules
-foreach corner {slow fast} {
-    write_spef -corner $corner build/flow/6_final_$corner.spef
-}
+# the kit's extraction rules hold one process corner, so both timing corners get the same parasitics
+write_spef build/flow/6_final_slow.spef
+file copy -force build/flow/6_final_slow.spef build/flow/6_final_fast.spef
 file mkdir build/flow/reports
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 > build/flow/reports/6_final_setup.rpt
