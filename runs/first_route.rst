@@ -149,4 +149,4 @@ Stage times
 Not run
 -------
 
-The router's second iteration was still running when this record was written. Fill, the final database, the GDS, the hand-off views, the whole ``signoff run``, gate-level simulation on the final netlist, power and IR drop, and the own checks on the final database were not run in run 6.
+The router's second iteration was cut off when the machine stopped, so run 6 left no routed database. Fill, the final database, the GDS, the hand-off views, the whole ``signoff run``, gate-level simulation on the final netlist, power and IR drop, and the own checks on the final database were not run in run 6.

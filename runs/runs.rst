@@ -63,12 +63,21 @@ Every run of the flow that decided something, newest last. Slack is setup slack 
      - 35,023 um2 after the tree (61%), die 172.8 x 345.6 um
    * - 6
      - 574eba7 (detailed route d30d19f)
-     - detailed routing, first two iterations
+     - detailed routing, first iteration (the second was cut off when the machine stopped)
      - -12.1 at global route after hold repair (+0.01 after setup repair)
      - -0.049 at global route; -0.021 after the tree
      - +10.0 ps at global route, +8.8 ps after the tree, with 7,725 HB4 delay cells
      - 0
      - 62,442 after the first iteration
      - 34,903 um2 at global route (61%), die 172.8 x 345.6 um
+   * - 7
+     - 6c5a0ca (final stage 2009d64 and the commit after it)
+     - final database and GDS, first detailed-route iteration only
+     - -0.41 at global route after hold repair; +29.3 on extracted wires
+     - -0.00074 at global route
+     - +9.27 ps at global route; -66.9 ps on extracted wires
+     - 0
+     - 55,071 after the first iteration
+     - 34,903 um2 (61%), die 172.8 x 345.6 um
 
-Slack of run 3 is after the clock tree, with propagated clocks and estimated wires; of run 4, after placement with ideal clocks; of runs 5 and 6, at global route with propagated clocks and global-route wires. Records: :doc:`trial_placement` (run 1), :doc:`buffer_rework` (run 2), :doc:`first_pass` (run 3), :doc:`placement_fixes` (run 4), :doc:`full_rebuild` (run 5), :doc:`first_route` (run 6).
+Slack of run 3 is after the clock tree, with propagated clocks and estimated wires; of run 4, after placement with ideal clocks; of runs 5 to 7, at global route with propagated clocks and global-route wires. Records: :doc:`trial_placement` (run 1), :doc:`buffer_rework` (run 2), :doc:`first_pass` (run 3), :doc:`placement_fixes` (run 4), :doc:`full_rebuild` (run 5), :doc:`first_route` (run 6), :doc:`first_signoff` (run 7).

@@ -10,7 +10,7 @@ The specification is in [doc/](doc/specification.rst), with the port-level inter
 
 ## Status
 
-Not signed off. The trial-netlist milestone is closed. The first full pass (run 6, a rebuild of the frozen RTL from an empty build folder) now closes setup and hold after the clock tree and at global routing, with no overflow, and reaches detailed routing. The router needs about 48 GB on this design and took 50 minutes for its first iteration, which left 62,442 DRC violations. No clean routed database, GDS or whole `signoff` run exists yet ([runs/first_route.rst](runs/first_route.rst)).
+Not signed off. The trial-netlist milestone is closed. The first full pass (run 7, a rebuild of the frozen RTL from an empty build folder) reaches a final database and GDS with every stage run once: scan, clock trees, global routing with setup and hold repair and no overflow, one detailed-route iteration, fill and stream-out. The route is dirty (55,071 DRC violations after the router's first iteration), and hold misses by up to 66.9 ps on the extracted wires. A whole `signoff run` was started on it ([runs/first_signoff.rst](runs/first_signoff.rst)).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -28,13 +28,14 @@ Not signed off. The trial-netlist milestone is closed. The first full pass (run 
 | scan chains | 32, balanced within 10% | 32 of 820 or 821 flops (0.1%), 350 lockup latches, ends within 12 um of the south edge | run 4, `scripts/scan_chains.py` |
 | scan shift through every chain | all 32 | 32 of 32 on the stitched netlist (runs 3 and 4) | run 4, `scripts/scan_shift.py` |
 | no unknown control output after reset | none | none | `scripts/xcheck.py` on RTL |
-| setup and hold after the clock tree | not negative | setup -7.6 ps (TNS -21 ps), hold +8.8 ps at the fast corner, after 7,725 HB4 delay cells | run 6 |
-| global-route overflow | none | 0 on every layer | run 6 |
-| setup and hold at global route | not negative | setup +0.01 ps after repair, -12.1 ps (TNS -49 ps) after hold repair; hold +10.0 ps | run 6 |
-| detailed routing | no DRC violation | 62,442 after the first iteration; not converged | run 6 |
+| setup and hold after the clock tree | not negative | setup -7.6 ps (TNS -21 ps), hold +8.8 ps at the fast corner, after 7,725 HB4 delay cells | runs 6 and 7 |
+| global-route overflow | none | 0 on every layer | run 7 |
+| setup and hold at global route | not negative | setup +0.12 ps after repair, -0.41 ps (TNS -0.74 ps) after hold repair; hold +9.27 ps | run 7 |
+| detailed routing | no DRC violation | 55,071 after the first iteration, the only one run | run 7 |
+| setup and hold on extracted wires, final stage | not negative | setup +29.3 ps, hold -66.9 ps (both corners in one session) | run 7 |
 | signal layers | M1 to M7 | M2 to M7 set for routing estimates | run 4 |
 
-Bench figures come from the commit that carries this README; run 3 is commit 56652f1, run 4 commit 6603e9f, run 5 commit e2ca0a0 and run 6 commit 574eba7 (its detailed-route stage d30d19f) ([runs/runs.rst](runs/runs.rst)). The decoder count is 3 (nine SRAMs): no decoder count brings the design near 50,000 cells, and three decoders sustain the rate.
+Bench figures come from the commit that carries this README; run 3 is commit 56652f1, run 4 commit 6603e9f, run 5 commit e2ca0a0, run 6 commit 574eba7 (its detailed-route stage d30d19f) and run 7 commit 6c5a0ca (its final stage 2009d64 and the commit after it) ([runs/runs.rst](runs/runs.rst)). The decoder count is 3 (nine SRAMs): no decoder count brings the design near 50,000 cells, and three decoders sustain the rate.
 
 ### RTL freeze
 
