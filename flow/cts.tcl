@@ -17,7 +17,8 @@ set_wire_rc -clock -layer M5
 # pins leave the net now, and after the tree each gets a buffer of its own, fed from the net above the leaf
 # of the register that launches its write data (its read address for a read clock). write data has the
 # macro's largest hold requirement and the least setup slack to lose, while the address has hundreds of
-# picoseconds to spare
+# picoseconds to spare. that register can sit on another clock, so the buffer is fed only from the tree
+# of the pin's own net, or the macro would change function
 proc launching_flop {iterm} {
     for {set step 0} {$step < 40} {incr step} {
         set net [$iterm getNet]
@@ -66,7 +67,7 @@ foreach inst [$block getInsts] {
         if {$flop eq "NULL"} {
             error "cts: no register launches [$inst getName]/$address_name"
         }
-        lappend macro_clocks [list $iterm $flop]
+        lappend macro_clocks [list $iterm $flop [[$iterm getNet] getName]]
         $iterm disconnect
     }
 }
@@ -77,19 +78,64 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# a buffer for each macro clock pin, on the net that feeds the launching register's leaf buffer
+# a buffer for each macro clock pin, on its own clock's tree
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set count 0
-foreach pair $macro_clocks {
-    lassign $pair iterm flop
-    set leaf [[$flop findITerm CLK] getNet]
-    set source $leaf
-    foreach other [$leaf getITerms] {
-        if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
+foreach entry $macro_clocks {
+    lassign $entry iterm flop original_name
+    set inst [$iterm getInst]
+
+    # the pin's original net and the nets below it through buffers alone. the buffers placed here for
+    # other macro pins are left out, so that no macro clock hangs from another macro's buffer
+    set tree [list [$block findNet $original_name]]
+    for {set index 0} {$index < [llength $tree]} {incr index} {
+        foreach other [[lindex $tree $index] getITerms] {
+            set driven [$other getInst]
+            if {![$other isInputSignal] || ![string match BUF* [[$driven getMaster] getName]]
+                || [string match macro_clock_buffer_* [$driven getName]]} {
+                continue
+            }
+            # the builder's dummy loads have no output net
+            set output [[$driven findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend tree $output
+            }
+        }
+    }
+
+    # the launching register's leaf, when it hangs from the same tree
+    set source [[$flop findITerm CLK] getNet]
+    foreach other [$source getITerms] {
+        if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]
+            && [lsearch -exact $tree [[[$other getInst] findITerm A] getNet]] >= 0} {
             set source [[[$other getInst] findITerm A] getNet]
         }
     }
-    set inst [$iterm getInst]
+    set reason "beside the leaf of [$flop getName]"
+
+    # otherwise the net of the tree whose driver is nearest the pin
+    if {[lsearch -exact $tree $source] < 0} {
+        set pin_box [$iterm getBBox]
+        set nearest {}
+        foreach net $tree {
+            set drivers [$net getBTerms]
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend drivers $other
+                }
+            }
+            foreach driver $drivers {
+                set box [$driver getBBox]
+                set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
+                if {$nearest eq {} || $distance < $nearest} {
+                    set nearest $distance
+                    set source $net
+                }
+            }
+        }
+        set reason "nearest driver in the tree of $original_name, as the leaf of [$flop getName] is outside it"
+    }
+
     set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$count"]
     set net [odb::dbNet_create $block "macro_clock_$count"]
     [$buffer findITerm A] connect $source
@@ -105,7 +151,7 @@ foreach pair $macro_clocks {
     }
     $buffer setLocation $x [$pin_box yMin]
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s/%s from %s, beside the leaf of %s" [$inst getName] [[$iterm getMTerm] getName] [$source getName] [$flop getName]]
+    puts [format "cts: %s/%s from %s, %s" [$inst getName] [[$iterm getMTerm] getName] [$source getName] $reason]
     incr count
 }
 
