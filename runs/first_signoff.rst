@@ -43,7 +43,7 @@ Final stage
 
 ``flow/final.tcl`` stopped twice before it wrote the final database. Filler placement refused a list of RVT fillers alone (``DPL-0050 No fillers found for LVTN``), so the stage now offers decap and filler cells of all three flavors. It placed 317,573 of them. ``write_spef -corner`` is not known to this OpenROAD (``STA-0562``), and the kit's extraction rules hold a single process corner, so one SPEF is written and copied for the fast corner.
 
-On extracted wires, in one session with both corners loaded, setup was +29.3 ps at the slow corner and hold -66.9 ps at the fast one. The hold misses include trace-bus inputs at their port budget (-10.6 ps), ACS decision registers into the decision memories (-27.8 ps) and register pairs in the fill engine (-27.0 ps). Hold repair had left every endpoint at +9 ps or more on global-route wires, so the loss comes from the detailed routes, which still hold 55,071 violations, many of them shorts. No hold repair was run on the routed database.
+On extracted wires, in the final stage's session with both corners loaded, setup was +29.3 ps at the slow corner and hold -66.9 ps at the fast one. Sign-off, which times one corner at a time, found -35.3 ps and -9.6 ps (below). The hold misses include trace-bus inputs at their port budget (-10.6 ps), ACS decision registers into the decision memories (-27.8 ps) and register pairs in the fill engine (-27.0 ps). Hold repair had left every endpoint at +9 ps or more on global-route wires, so the loss comes from the detailed routes, which still hold 55,071 violations, many of them shorts. No hold repair was run on the routed database.
 
 Run 7 against run 6
 -------------------
@@ -112,3 +112,30 @@ Register pairing
 ----------------
 
 A trial of the ``rtl`` check on run 7's stitched netlist failed 4,690 of 26,247 registers. No failing point was a functional difference. Synthesis had recoded the fill engine's state machines to one-hot (``merge_state``, ``fill_phase``, ``header_action``), widened the column store's ``previous`` array from 16 words of 4 bits to 2 of 32, and folded the read-address registers of ``half_len``, the retire order tables and the parser's CRC tables into read ports. Flops that kept an RTL name while holding something else were paired with the wrong register, and every register that reads them then differed. ``flow/synth_names.tcl``, sourced by synthesis right after the RTL is read, turns off FSM recoding and maps the small arrays and case tables to flops before memory inference. On its synthesized netlist, the check passes (26,204 registers proved, 38 more clean over 64 random runs of 20,000 cycles) with 0.26% less cell area. Run 7 was built before this change, so its final netlist still fails the check.
+
+Sign-off run
+------------
+
+``signoff run signoff/sigx.toml -j 8 --record`` was started on the final database and GDS. The results below are those that had been reported when this record was written, after about 60 minutes.
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 1279 s
+           fail shorts: 2454 shorts: core_clk to dec_len[5] to u_softbuf/port/_0844_, ...
+   FAIL  equiv        5 of 6 items passed, 1995 s
+           fail macros: 7 of 1144 macro inputs differ from the synthesised netlist: u_softbuf.port.bank[3].sram.macro/clk, ...
+   FAIL  gatesim      12 of 24 items passed, 2699 s
+           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL: ingress took no beat for 30000 cycles
+   OPEN  slack        33 of 36 items passed, 3124 s
+           fail setup/func/SS: -0.035304 ns, g_decoder[1].u_viterbi/feed_step[1]$_DFF_P_/QN to g_decoder[1].u_viterbi/lane_pair[9]$_DFFE_PP_/D; 158 of 54618 endpoints miss
+           fail hold/func/FF: -0.009556 ns, u_retire/count[3]$_SDFF_PP0_/QN to u_retire/dsp_space$_SDFF_PP0_/D; 9 of 54265 endpoints miss
+   FAIL  drc          3 of 17 items passed, 3525 s
+
+Lock, design, bench, structure, coverage, grid, crossings, placement, parasitics, corners and mutants passed. Size, lvs, drc, electrical and slack fail as a dirty route and an oversized netlist were expected to.
+
+The equivalence check found a fault in the flow. ``flow/cts.tcl`` takes the macro clock pins off their nets before the tree and hangs each one afterwards beside the leaf of the register that launches its write data. For the four soft-bit buffer banks that register is on ``write_clk``, a gated clock, while the RTL clocks the banks with ``core_clk``. The three decision memories' write clocks moved from ``gated_clk`` to ``metric_clk`` in the same way. All twelve bench runs fail on the final netlist and pass on the synthesized one, with ingress stalls and missing records, which fits banks that see only gated edges. That link was reasoned from the failures and has not been confirmed on a rebuilt tree. The script now collects the pin's own net and the nets below it through buffers alone, and feeds the macro from the launching register's leaf only when that leaf is in this tree (otherwise from the nearest driver of the tree). ``scripts/check_macro_clocks.py`` walks each macro clock pin up through buffers and compares the root with the placed database: on run 7's tree it reports 7 of 12 pins on another clock, and on a tree rebuilt with the new script none. Timing and the later stages were not run on the new tree.
+
+Not run
+-------
+
+No rebuild with the two fixed scripts was run, and no repair or ECO was made on the routed database. The sign-off checks that had not reported when this record was written (routing, power, IR drop, clocks, the SDC, constraint and exception checks, goals, faults and record) are not covered here.

@@ -2,15 +2,15 @@
 
 sigx is the HE-SIG-B and EHT-SIG user-field extractor of a Wi-Fi 7 OFDMA protocol analyzer. It takes the soft bits of eight radio front ends over AXI4-Stream, adds the duplicate copies of each content channel, deinterleaves and depunctures them, decodes each encoding block with a bank of Viterbi decoders, checks each block's CRC, maps every user field to its resource unit, MU-MIMO position and station ID, and sends one 128-bit record per user field. A 528-bit trace bus passes through it with two register stages. It is one flat block on ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![placed layout](runs/layout_place.png)
+![routed layout](runs/layout_route.png)
 
-Placed layout of run 4 (172.8 x 345.6 um, commit 6603e9f): soft-bit buffer macros in blue, decision memories in green, record queue in purple, standard-cell density in orange, M8 and M9 power straps in grey.
+Routed and filled layout of run 7 (172.8 x 345.6 um, commit 6c5a0ca): soft-bit buffer macros in blue, decision memories in green, record queue in purple, cell density in orange (filler and decap fill every gap), M8 and M9 power straps in grey. The placed layout of run 4 is [runs/layout_place.png](runs/layout_place.png).
 
 The specification is in [doc/](doc/specification.rst), with the port-level interface in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-Not signed off. The trial-netlist milestone is closed. The first full pass (run 7, a rebuild of the frozen RTL from an empty build folder) reaches a final database and GDS with every stage run once: scan, clock trees, global routing with setup and hold repair and no overflow, one detailed-route iteration, fill and stream-out. The route is dirty (55,071 DRC violations after the router's first iteration), and hold misses by up to 66.9 ps on the extracted wires. A whole `signoff run` was started on it ([runs/first_signoff.rst](runs/first_signoff.rst)).
+Not signed off. The trial-netlist milestone is closed. The first full pass (run 7, a rebuild of the frozen RTL from an empty build folder) reaches a final database and GDS with every stage run once: scan, clock trees, global routing with setup and hold repair and no overflow, one detailed-route iteration, fill and stream-out. The route is dirty (55,071 DRC violations after the router's first iteration). A whole `signoff run` on it fails, and each miss found so far stands in [signoff/pending](signoff/pending). Two of its findings were flow faults, now fixed in the scripts but not yet run through layout: the clock-tree stage hung seven macro clock pins on another clock's tree, which changes the function (the gate-level bench fails on the final netlist), and synthesis renamed state so that the RTL comparison cannot pair registers ([runs/first_signoff.rst](runs/first_signoff.rst)).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -32,7 +32,8 @@ Not signed off. The trial-netlist milestone is closed. The first full pass (run 
 | global-route overflow | none | 0 on every layer | run 7 |
 | setup and hold at global route | not negative | setup +0.12 ps after repair, -0.41 ps (TNS -0.74 ps) after hold repair; hold +9.27 ps | run 7 |
 | detailed routing | no DRC violation | 55,071 after the first iteration, the only one run | run 7 |
-| setup and hold on extracted wires, final stage | not negative | setup +29.3 ps, hold -66.9 ps (both corners in one session) | run 7 |
+| setup and hold on extracted wires | not negative | setup -35.3 ps at SS (158 endpoints), hold -9.6 ps at FF (9 endpoints) | run 7, `signoff run` |
+| gate-level bench on the final netlist | all pass | 0 of 12 (12 of 12 on the synthesized netlist) | run 7, `signoff run` |
 | signal layers | M1 to M7 | M2 to M7 set for routing estimates | run 4 |
 
 Bench figures come from the commit that carries this README; run 3 is commit 56652f1, run 4 commit 6603e9f, run 5 commit e2ca0a0, run 6 commit 574eba7 (its detailed-route stage d30d19f) and run 7 commit 6c5a0ca (its final stage 2009d64 and the commit after it) ([runs/runs.rst](runs/runs.rst)). The decoder count is 3 (nine SRAMs): no decoder count brings the design near 50,000 cells, and three decoders sustain the rate.
@@ -43,14 +44,15 @@ The RTL is frozen at commit 6603e9f. Run 4 measured 21,948 um2 of synthesized ce
 
 ### Closed
 
-Specification and review table, reference model and case generator, full RTL, self-checking testbench with twelve runs, coverage in CI, constraints for both modes and the flow's own SDC, the kit script, and the flow through placement with its CI gate and floorplan check (issue of the trial netlist). Scan stitching with lockup latches, the scan shift simulation and chain check, the SLVT and unknown-state checks, the clock tree with the macro clock pins on the register tree, the SDC read again after the tree, repair at both corners, and the clock report (`make clock-report`). Scan chains ordered by clock net inside each window, and hold repair in rounds with the HB delay cells, which closes hold after the tree and at global routing (run 6).
+Specification and review table, reference model and case generator, full RTL, self-checking testbench with twelve runs, coverage in CI, constraints for both modes and the flow's own SDC, the kit script, and the flow through placement with its CI gate and floorplan check (issue of the trial netlist). Scan stitching with lockup latches, the scan shift simulation and chain check, the SLVT and unknown-state checks, the clock tree with the macro clock pins on the register tree, the SDC read again after the tree, repair at both corners, and the clock report (`make clock-report`). Scan chains ordered by clock net inside each window, and hold repair in rounds with the HB delay cells, which closes hold after the tree and at global routing (run 6). Every stage to a final database and GDS, the hand-off views, the own checks on the final database (scan chains and shift, SLVT share, clock report) and a whole `signoff run` (run 7), with each miss listed.
 
 ### Open
 
 Each is listed in [signoff/pending](signoff/pending) or below.
 
-- Detailed routing, antenna repair, fill, the GDS and the hand-off views: the stages exist (`make route final gds views`), but no run has completed them cleanly. The router's memory grows with the routed area, not with its thread count, to about 48 GB, and the kernel stopped it twice on this 47 GB machine. With a 64 GB swap file added to the machine, its first iteration took 50 minutes and left 62,442 violations, mostly end-of-line keep-out and spacing on M2 and M3. A full route at 64 iterations needs a machine with more memory, or the swap file and several hours.
-- The whole `signoff run signoff/sigx.toml` in both modes at every corner, gate-level simulation on the final netlist, power and static IR drop: not run, since no routed database exists. The gate-level bench of commit 56652f1 passed on run 3's synthesized and globally placed netlists (24 of 24 items).
+- The whole `signoff run` of run 7 fails in size, equiv, rtl, gatesim, lvs, drc, electrical and slack, each with its figure and cause in [signoff/pending](signoff/pending). Lock, design, bench, structure, coverage, grid, crossings, placement, parasitics, corners and mutants pass. The checks still running when this README was written (routing, power, ir, clocks, the SDC and exception checks and the rest) have no result here.
+- The macro clock fix (`flow/cts.tcl`, checked by `scripts/check_macro_clocks.py`, which finds the seven pins on run 7's tree and none on the new one) and the synthesis hook (`flow/synth_names.tcl`) need a rebuild from synthesis, about five hours on this machine with the detailed route.
+- Detailed routing is not converged: run 7 stopped after the router's first iteration (89 minutes, 48 GB with a swap file) with 55,071 violations, mostly end-of-line keep-out and spacing on M2 and M3. A full route needs a machine with more memory or several hours with the swap file. No antenna repair, hold repair or ECO was run on the routed database.
 - Hold depends on repair: before it, 5,798 endpoints miss hold after the tree, 3,624 of them scan inputs. The clock paths of neighbouring flops part just below the root buffer, and the 5% early and late derates alone then take about 30 ps at the fast corner. Of four tree changes tried on run 6's placement, none cut the misses ([runs/first_route.rst](runs/first_route.rst)).
 - The 883 clock gates get a tree of their own, clocked up to 335 ps before the registers that drive their enables; the enable pins hold the worst setup paths before repair (-251 ps).
 - The design is more than three times its planned size: the soft-bit buffer keeps its 64 queue states and 128 slot lists in flip-flops (75,280 synthesized cells against a plan of 4,000), each decoder maps to about 18,000 cells against 7,500 and the combiner to 17,100 against 4,500.
@@ -85,7 +87,7 @@ make ci-flow       # kit, synthesis, floorplan, power grid, scan swap, global pl
 make place         # placement with setup repair and SLVT recovery
 make cts           # clock trees, then repair at both corners on the built trees
 make route final gds   # global and detailed routing, fill, final database, stream-out
-DRT_ITERATIONS=1 ANTENNA_ROUNDS=0 make route   # a first pass: the router's first two iterations only
+DRT_ITERATIONS=0 ANTENNA_ROUNDS=0 make route   # a first pass: the router's first iteration only
 make views         # hand-off views: GDS, LEF abstract, netlist, SDC, Liberty and SPEF at each corner
 make signoff       # every stage, the views, the whole signoff run and the project's own checks
 make cell-counts   # cells per unit after synthesis and placement
