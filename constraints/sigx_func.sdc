@@ -86,11 +86,11 @@ set_output_delay {*}$core_outside -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # crossings
-set request_first_stage [matching_pins {u_regs/u_req_sync/stage1*/D}]
-set acknowledge_first_stage [matching_pins {u_regs/u_ack_sync/stage1*/D}]
-set held_configuration [matching_cells {u_regs/u_fabric/held_config*}]
-set held_snapshot [matching_cells {u_regs/u_core/snapshot*}]
-set reset_first_stage [matching_pins {u_reset_sync/stage1*/D}]
+set request_first_stage [matching_pins {u_regs.u_req_sync.stage1*/D}]
+set acknowledge_first_stage [matching_pins {u_regs.u_ack_sync.stage1*/D}]
+set held_configuration [matching_cells {u_regs.u_fabric.held_config*}]
+set held_snapshot [matching_cells {u_regs.u_core.snapshot*}]
+set reset_first_stage [matching_pins {u_reset_sync.stage1*/D}]
 
 # the request enters the core through its synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to $request_first_stage

@@ -81,11 +81,11 @@ set_output_delay {*}$fab_outside -max 1800 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 
 # crossings
-set request_first_stage [matching_pins {u_regs/u_req_sync/stage1*/D}]
-set acknowledge_first_stage [matching_pins {u_regs/u_ack_sync/stage1*/D}]
-set held_configuration [matching_cells {u_regs/u_fabric/held_config*}]
-set held_snapshot [matching_cells {u_regs/u_core/snapshot*}]
-set reset_first_stage [matching_pins {u_reset_sync/stage1*/D}]
+set request_first_stage [matching_pins {u_regs.u_req_sync.stage1*/D}]
+set acknowledge_first_stage [matching_pins {u_regs.u_ack_sync.stage1*/D}]
+set held_configuration [matching_cells {u_regs.u_fabric.held_config*}]
+set held_snapshot [matching_cells {u_regs.u_core.snapshot*}]
+set reset_first_stage [matching_pins {u_reset_sync.stage1*/D}]
 
 # the clocks stay asynchronous in shift, and a scan flop's D pin keeps its setup check whatever SE is
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks fab_clk] -to $request_first_stage

@@ -26,10 +26,13 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
+# yosys's own abc -fast ahead of the liberty mapping adds cells here (118,185 against 116,241 flat)
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# flat, so that constants and unused outputs cross unit boundaries before mapping.
+# kept modules cost 171,604 cells against 116,241 flat, and no check or floorplan step needs them
+export SYNTH_HIERARCHICAL = 0
 
 # flops keep the rtl's names and encodings, so that the netlist's registers pair with the rtl's
 export SYNTH_CANONICALIZE_TCL = $(SIGX_ROOT)/flow/synth_names.tcl

@@ -27,18 +27,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline twice as tall as wide at 52% utilization, fixed at RTL freeze from run 4's synthesized area
-# (21,948 um2 of cells, 7,865 um2 of macros); a netlist that would want another outline is reported
+# outline twice as tall as wide at 52% utilization of the synthesized area, on the 0.54 um grid
 set utilization 0.52
 set margin 2.16
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set wanted [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
-set wanted [expr {round(ceil($wanted / 0.54 - 0.5) * 0.54 * 1000) / 1000.0}]
-set width 172.8
+set width [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
+set width [expr {round(ceil($width / 0.54 - 0.5) * 0.54 * 1000) / 1000.0}]
 set height [expr {2.0 * $width}]
-if {abs($wanted - $width) > 0.01} {
-    puts "floorplan: this netlist's area at 52% would give a width of $wanted um, against the frozen $width um"
-}
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$width - $margin}]

@@ -70,7 +70,7 @@ puts "scan_stitch: flops by domain: $domain_counts"
 # synchronizer first stages may sit anywhere in a chain but at its end
 proc first_stage {inst} {
     set name [$inst getName]
-    return [expr {[regexp {^u_reset_sync/stage1} $name] || [regexp {^u_regs/u_(req|ack)_sync/stage1} $name]}]
+    return [expr {[regexp {^u_reset_sync[./]stage1} $name] || [regexp {^u_regs[./]u_(req|ack)_sync[./]stage1} $name]}]
 }
 
 # columns of equal flop count, west to east; chain k climbs column 2k and comes down column 2k + 1

@@ -28,9 +28,9 @@ CLOCK_REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 REPEATER = re.compile(r"^(BUF|HB|INV)")
 OUT_BUFFER = re.compile(r"^BUF")
-SYNC_PREFIXES = ["u_reset_sync", "u_regs/u_req_sync", "u_regs/u_ack_sync"]
+SYNC_PREFIXES = ["u_reset_sync", "u_regs.u_req_sync", "u_regs.u_ack_sync"]
 SYNC_MODULES = ("sigx_sync", "sigx_reset_sync")
-ANY_SYNC = re.compile(r"(^|/)[^/]*_sync/stage1")
+ANY_SYNC = re.compile(r"(^|[./])[^./]*_sync[./]stage1")
 
 
 def clean(name):
@@ -97,7 +97,7 @@ class Tracer:
         try:
             for modinst in block.getModInsts():
                 if modinst.getMaster().getName().startswith(SYNC_MODULES):
-                    self.sync_prefixes.append(clean(modinst.getHierarchicalName()))
+                    self.sync_prefixes.append(clean(modinst.getHierarchicalName()).replace("/", "."))
         except AttributeError:
             pass
 
@@ -106,7 +106,8 @@ class Tracer:
 
     def is_sync_first(self, name):
         name = clean(name)
-        return any(name.startswith(prefix + "/stage1") for prefix in self.sync_prefixes) or bool(ANY_SYNC.search(name))
+        name = name.replace("/", ".")
+        return any(name.startswith(prefix + ".stage1") for prefix in self.sync_prefixes) or bool(ANY_SYNC.search(name))
 
     # clock root by the driver chain: repeaters and inverters of the tree, clock gates (GCLK from CLK)
     def clock(self, net):
@@ -487,7 +488,7 @@ def self_test(path, repeaters, folder):
 
     def end_on_sync(block):
         last = find(block, names(b)[-1])
-        new_name = "u_regs/u_ack_sync/stage1_self_test"
+        new_name = "u_regs.u_ack_sync.stage1_self_test"
         if block.findInst(new_name) is not None:
             raise RuntimeError(f"{new_name} exists")
         last.rename(new_name)
