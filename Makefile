@@ -136,9 +136,9 @@ check-floorplan: $(BUILD)/3_place.odb
 
 cell-counts: runs/cell_counts.txt
 
-runs/cell_counts.txt: $(BUILD)/1_synth.v $(BUILD)/3_place.odb scripts/cell_counts.py
+runs/cell_counts.txt: $(BUILD)/1_synth.odb $(BUILD)/3_place.odb scripts/cell_counts.py scripts/units.py
 	mkdir -p runs
-	openroad -python -exit scripts/cell_counts.py $(BUILD)/1_synth.v $(BUILD)/3_place.odb $@
+	openroad -python -exit scripts/cell_counts.py $(BUILD)/1_synth.odb $(BUILD)/3_place.odb $@
 
 # cases reproduce, then the bench, coverage and mutants
 test: cases-check

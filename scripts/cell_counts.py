@@ -1,96 +1,77 @@
-import re
+import os
 import sys
 from collections import Counter
 
-KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
-INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($")
-MODULE = re.compile(r"^\s*module\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
-TAP = re.compile(r"^TAPCELL")
-MACRO = re.compile(r"^fake(ram|regfile)")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import units
+
+COLUMNS = (
+    ("cells", lambda kind: True),
+    ("flops", lambda kind: kind == "flop"),
+    ("gates", lambda kind: kind == "clock gate"),
+    ("ties", lambda kind: kind == "tie"),
+    ("buffers", lambda kind: kind in ("buffer", "delay")),
+    ("logic", lambda kind: kind not in ("buffer", "delay", "tie")),
+)
 
 
-def clean(name):
-    return name.replace("\\", "").strip()
-
-
-def netlist_counts(path, top="sigx"):
-    modules = {}
-    current = None
-    with open(path) as handle:
-        for line in handle:
-            found = MODULE.match(line)
-            if found:
-                current = clean(found.group(1))
-                modules[current] = []
-                continue
-            if line.startswith("endmodule"):
-                current = None
-                continue
-            found = INSTANCE.match(line)
-            if current is not None and found and found.group(1) not in KEYWORDS:
-                modules[current].append((clean(found.group(1)), clean(found.group(2))))
-
-    def leaves(module):
-        total = Counter()
-        for kind, _ in modules[module]:
-            if kind in modules:
-                total += leaves(kind)
-            else:
-                total["macros" if MACRO.match(kind) else "cells"] += 1
-        return total
-
-    units = {}
-    for kind, name in modules[top]:
-        if kind in modules:
-            units[name] = leaves(kind)["cells"]
-        elif not MACRO.match(kind):
-            units["(top level)"] = units.get("(top level)", 0) + 1
-    return units, leaves(top)
-
-
-def database_counts(path):
-    import odb
-
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    block = database.getChip().getBlock()
-    units = Counter()
-    flavours = Counter()
-    taps = 0
-    macros = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock():
-            macros += 1
+def count(path):
+    cells = units.assign_units(units.read_block(path))
+    table = {}
+    sources = Counter()
+    for cell in cells:
+        if cell["class"] in ("macro", "tap"):
             continue
-        if TAP.match(master.getName()):
-            taps += 1
-            continue
-        flavours[master.getName().rsplit("_", 1)[-1]] += 1
-        if "/" in inst.getName():
-            units[clean(inst.getName().split("/")[0])] += 1
-        else:
-            units["(top level)"] += 1
-    return units, taps, macros, flavours
+        row = table.setdefault(cell["unit"], [0] * len(COLUMNS))
+        for column, (_, wanted) in enumerate(COLUMNS):
+            row[column] += wanted(cell["class"])
+        sources[cell["source"]] += 1
+    if not table:
+        units.fail(f"{path} holds no standard cells")
+    classes = Counter(cell["class"] for cell in cells)
+    return table, sources, classes, cells
+
+
+def section(title, path, table, sources):
+    lines = [f"{title} ({path})", ""]
+    lines.append(f"{'unit':28s}" + "".join(f"{name:>9s}" for name, _ in COLUMNS))
+    for name in sorted(table, key=units.unit_order):
+        lines.append(f"{name:28s}" + "".join(f"{value:9d}" for value in table[name]))
+    totals = [sum(row[column] for row in table.values()) for column in range(len(COLUMNS))]
+    lines.append(f"{'total':28s}" + "".join(f"{value:9d}" for value in totals))
+    total = sum(sources.values())
+    shares = ", ".join(
+        f"{source} {sources[source]} ({100.0 * sources[source] / total:.1f}%)"
+        for source in ("name", "connectivity", "top level")
+    )
+    lines.append(f"unit found by {shares}")
+    lines.append("")
+    return lines
 
 
 def main():
-    netlist, database, output = sys.argv[1:4]
-    synthesis, synthesis_total = netlist_counts(netlist)
-    placed, taps, macros, flavours = database_counts(database)
-    names = sorted(set(synthesis) | set(placed), key=lambda name: (name.startswith("("), name))
-    lines = [f"cells per unit: synthesis {netlist}, placement {database}", ""]
-    lines.append(f"{'unit':40s} {'synthesis':>10s} {'placed':>10s}")
-    for name in names:
-        lines.append(f"{name:40s} {synthesis.get(name, 0):10d} {placed.get(name, 0):10d}")
-    lines.append(f"{'total':40s} {synthesis_total['cells']:10d} {sum(placed.values()):10d}")
-    lines.append("")
-    lines.append(f"macros: {synthesis_total['macros']} in the netlist, {macros} placed")
-    lines.append(f"tap and end cells after placement: {taps}")
+    if len(sys.argv) != 4:
+        units.fail("usage: cell_counts.py SYNTH_ODB PLACED_ODB OUTPUT")
+    synthesized, placed, output = sys.argv[1:4]
+    for path in (synthesized, placed):
+        if not os.path.isfile(path):
+            units.fail(f"no database {path}")
+    synthesis_table, synthesis_sources, synthesis_classes, _ = count(synthesized)
+    placed_table, placed_sources, placed_classes, placed_cells = count(placed)
+
+    lines = section("cells per unit at synthesis", synthesized, synthesis_table, synthesis_sources)
+    lines += section("cells per unit after placement", placed, placed_table, placed_sources)
+    lines.append(f"macros: {synthesis_classes['macro']} at synthesis, {placed_classes['macro']} placed")
+    lines.append(f"tap and end cells after placement: {placed_classes['tap']}")
+    flavours = Counter(
+        cell["master"].rsplit("_", 1)[-1] for cell in placed_cells if cell["class"] not in ("macro", "tap")
+    )
     total = sum(flavours.values())
-    shares = ", ".join(f"{name}VT {100.0 * count / total:.1f}%" for name, count in sorted(flavours.items()))
+    shares = ", ".join(f"{name}VT {100.0 * number / total:.1f}%" for name, number in sorted(flavours.items()))
     lines.append(f"threshold voltage mix after placement: {shares}")
-    lines.append("placed cells exclude taps; the top level after placement holds port, repair and scan-enable buffers")
+    lines.append("cells exclude macros, taps and fill; flops include latches, buffers include delay cells")
+    lines.append("logic is every cell but buffers, inverters, delay cells and ties")
+    lines.append("cells without a unit in their name join the unit they drive, else the unit that drives them")
     with open(output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -1,2 +1,0 @@
-read_db $::env(PICTURE_DB)
-write_def $::env(PICTURE_DEF)
