@@ -79,15 +79,15 @@ def neighbours(block, index):
     return fanout, fanin
 
 
-def majority(cells, units):
+def majority(cells, others, units):
     votes = Counter(units[cell] for cell in cells if units[cell] is not None)
     if not votes:
         return None
-    return min(votes, key=lambda unit: (-votes[unit], unit))
+    seconds = Counter(units[cell] for cell in others if units[cell] is not None)
+    return min(votes, key=lambda unit: (-votes[unit], -seconds[unit], unit))
 
 
 def assign_units(block):
-    """Unit and class of every instance, and how each unit was found."""
     instances = list(block.getInsts())
     if not instances:
         fail(f"block {block.getName()} has no instances")
@@ -100,22 +100,23 @@ def assign_units(block):
         fail(f"no instance of block {block.getName()} has a unit in its name")
     fanout, fanin = neighbours(block, index)
 
-    # fan-out first, so logic joins the unit of the flops it feeds; fan-in only when fan-out finds nothing more
+    # fan-out first, so logic joins the unit of the flops it feeds, with fan-in breaking a tie (a read mux
+    # feeding every decoder alike stays with the buffer); fan-in alone only when fan-out finds nothing more
     waiting = [cell for cell, unit in enumerate(units) if unit is None and classes[cell] != "tap"]
-    edges = fanout
+    edges, others = fanout, fanin
     while waiting:
-        found = [(cell, majority(edges[cell], units)) for cell in waiting]
+        found = [(cell, majority(edges[cell], others[cell], units)) for cell in waiting]
         found = [(cell, unit) for cell, unit in found if unit is not None]
         if not found:
             if edges is fanin:
                 break
-            edges = fanin
+            edges, others = fanin, fanout
             continue
         for cell, unit in found:
             units[cell] = unit
             sources[cell] = "connectivity"
         waiting = [cell for cell in waiting if units[cell] is None]
-        edges = fanout
+        edges, others = fanout, fanin
 
     for cell, unit in enumerate(units):
         if unit is None:
