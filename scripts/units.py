@@ -79,12 +79,15 @@ def neighbours(block, index):
     return fanout, fanin
 
 
-def majority(cells, others, units):
+def majority(cells, others, units, strict):
     votes = Counter(units[cell] for cell in cells if units[cell] is not None)
     if not votes:
         return None
     seconds = Counter(units[cell] for cell in others if units[cell] is not None)
-    return min(votes, key=lambda unit: (-votes[unit], -seconds[unit], unit))
+    ranked = sorted(votes, key=lambda unit: (-votes[unit], -seconds[unit], unit))
+    if strict and len(ranked) > 1 and (votes[ranked[0]], seconds[ranked[0]]) == (votes[ranked[1]], seconds[ranked[1]]):
+        return None
+    return ranked[0]
 
 
 def assign_units(block):
@@ -100,23 +103,24 @@ def assign_units(block):
         fail(f"no instance of block {block.getName()} has a unit in its name")
     fanout, fanin = neighbours(block, index)
 
-    # fan-out first, so logic joins the unit of the flops it feeds, with fan-in breaking a tie (a read mux
-    # feeding every decoder alike stays with the buffer); fan-in alone only when fan-out finds nothing more
+    # fan-out first, then fan-in when fan-out finds nothing more. A tied vote waits for the other side, so a read
+    # buffer feeding every decoder alike stays with the soft-bit buffer, and only the last ties go by name order.
     waiting = [cell for cell, unit in enumerate(units) if unit is None and classes[cell] != "tap"]
-    edges, others = fanout, fanin
-    while waiting:
-        found = [(cell, majority(edges[cell], others[cell], units)) for cell in waiting]
-        found = [(cell, unit) for cell, unit in found if unit is not None]
-        if not found:
-            if edges is fanin:
-                break
-            edges, others = fanin, fanout
-            continue
-        for cell, unit in found:
-            units[cell] = unit
-            sources[cell] = "connectivity"
-        waiting = [cell for cell in waiting if units[cell] is None]
+    for strict in (True, False):
         edges, others = fanout, fanin
+        while waiting:
+            found = [(cell, majority(edges[cell], others[cell], units, strict)) for cell in waiting]
+            found = [(cell, unit) for cell, unit in found if unit is not None]
+            if not found:
+                if edges is fanin:
+                    break
+                edges, others = fanin, fanout
+                continue
+            for cell, unit in found:
+                units[cell] = unit
+                sources[cell] = "connectivity"
+            waiting = [cell for cell in waiting if units[cell] is None]
+            edges, others = fanout, fanin
 
     for cell, unit in enumerate(units):
         if unit is None:
