@@ -1,6 +1,9 @@
+import os
 import re
 import sys
 from collections import Counter
+
+import odb
 
 TOP_LEVEL = "(top level)"
 
@@ -43,9 +46,6 @@ def unit_of_name(name):
 
 
 def read_block(path):
-    import os
-    import odb
-
     if not os.path.isfile(path):
         fail(f"no database {path}")
     database = odb.dbDatabase.create()
