@@ -1,0 +1,146 @@
+Flat synthesis (run 9)
+======================
+
+Run 8 synthesized 171,604 cells with every module kept (``SYNTH_HIERARCHICAL = 1``, ``SYNTH_MINIMUM_KEEP_SIZE = 0``). Sign-off's size check allows 150,000 logic cells, and run 7's netlist held 158,460. With each module kept, ABC maps one module at a time, so a constant or an unused output never crosses a module boundary. The soft-bit buffer alone is built from five such modules, and its tables fed 64 nets of constants through inverters (the slew fault of run 7).
+
+Synthesis settings
+------------------
+
+Each setting was tried on commit b84d43d with the flow's own synthesis (ORFS, Yosys 0.69, the slow-corner Liberty), one build folder per trial. Cells are Yosys's count after ``hilomap``, area includes the nine macros (7,865 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 13 13
+
+   * - settings
+     - cells
+     - area (um2)
+     - buffers
+     - flops
+   * - every module kept, ``-noabc`` (run 8)
+     - 171,595
+     - 29,575
+     - 13,920
+     - 26,230
+   * - the 13 units kept, flat inside them, ``-noabc``
+     - 125,644
+     - 25,660
+     - 9,866
+     - 26,209
+   * - the 13 units kept, ``-noabc``, ``ABC_AREA = 1``
+     - 144,441
+     - 26,768
+     - not counted
+     - not counted
+   * - flat, ``-noabc`` (run 9)
+     - 116,241
+     - 24,549
+     - 8,601
+     - 26,128
+   * - flat, Yosys's ``abc -fast`` left in
+     - 118,185
+     - 24,893
+     - 9,164
+     - not counted
+   * - flat, ``-noabc``, ``ABC_AREA = 1``
+     - 116,459
+     - 24,002
+     - 6,575
+     - 26,104
+
+Flat synthesis with ``-noabc`` and the speed script was taken. The area script saves 2% of area in the flat case, but it was not judged at placement, and with the units kept it gave 15% more cells. Of the 55,000 cells that flat synthesis saves, 46,000 come from flattening inside the units (the soft-bit buffer falls from 74,681 to 43,644) and 9,400 from crossing the units' own boundaries. No check or floorplan step needs the kept modules: sign-off reads the layout flat, the floorplan finds macros by master and name, and the SDC names leaf pins.
+
+Flat names change three places. The SDC's synchronizer and held-register patterns now name ``u_regs.u_req_sync.stage1*/D`` and so on, the scan stitcher and ``scripts/scan_chains.py`` accept either separator, and the cell counts and the layout picture (``scripts/units.py``) give a cell without a unit in its name the unit of the cells it drives, else of those that drive it. With every name but the flops', clock gates' and macros' hidden, that rule put 99.4% of run 8's synthesized cells in their own unit.
+
+.. code-block:: text
+
+   signoff run signoff/sigx.toml --only size       (run 9's 1_synth.v)
+   FAIL  size         2 of 3 items passed, 94 s
+           fail pending/*: nothing fails under the pending row sigx:size: remove the row
+   figures: synth_cells=1.1623e+05
+
+The size row has been removed from ``signoff/pending``. The locked limit plans 100,000 cells where the requirements plan about 50,000, and 116,230 is still more than twice the requirements' estimate.
+
+Cells per unit
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - unit
+     - run 8
+     - run 9
+     - run 9 flops
+     - run 9 logic
+     - plan
+   * - soft-bit buffer
+     - 74,681
+     - 43,279
+     - 12,610
+     - 36,766
+     - 4,000
+   * - each decoder
+     - 17,817 to 18,034
+     - 11,293 to 11,364
+     - 1,324
+     - 9,828 to 9,940
+     - 7,500
+   * - combiner
+     - 17,226
+     - 15,922
+     - 2,335
+     - 12,305
+     - 4,500
+   * - RU map
+     - 12,337
+     - 10,606
+     - 4,146
+     - 9,381
+     - 8,000
+   * - retire
+     - 3,790
+     - 3,661
+     - 723
+     - 3,002
+     -
+   * - registers
+     - 3,111
+     - 2,949
+     - 657
+     - 2,314
+     -
+   * - records
+     - 2,238
+     - 2,008
+     - 394
+     - 1,591
+     -
+   * - trace
+     - 2,144
+     - 2,144
+     - 1,072
+     - 1,072
+     -
+   * - parser
+     - 1,658
+     - 1,289
+     - 129
+     - 1,159
+     -
+   * - ingress
+     - 487
+     - 384
+     - 88
+     - 329
+     -
+   * - total
+     - 171,595
+     - 116,232
+     - 26,128
+     - 97,576
+     - about 50,000
+
+Logic is every cell but buffers, inverters, delay cells and ties. Run 8's column counts each kept module's cells. Run 9's column gives about 89,000 cells their unit by connectivity (``make cell-counts``).
+
+The soft-bit buffer still holds 12,610 flops for its 64 queue states and slot lists, and the combiner 2,335 for its deinterleave store. No synthesis setting removes state, so the units' own rework remains.

@@ -12,7 +12,9 @@ The specification is in [doc/](doc/specification.rst), with the port-level inter
 
 Not signed off. The trial-netlist milestone is closed, and so is the first full pass: run 7, a rebuild of the frozen RTL from an empty build folder, reaches a final database and GDS with every stage run once (scan, clock trees, global routing with setup and hold repair and no overflow, one detailed-route iteration, fill and stream-out), and a whole `signoff run` on it ran to the end. It fails in 12 checks (gatesim, size, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical) and passes 16; each miss stands in [signoff/pending](signoff/pending) with its figure and cause. The route is dirty (55,071 DRC violations after the router's first iteration).
 
-The flow has changed since run 7 where its sign-off found faults: the clock-tree stage kept seven macro clock pins on another clock's tree, synthesis renamed state, 64 constant nets of 73 loads each, driven by inverters fed by tie cells, were left over the slew limit, since repair leaves nets behind ties alone, and the final stage's own timing did not read the extracted wires once a corner. Run 8, a rebuild with these fixes, has reached the router's first iteration (54,216 violations, 76 minutes on 12 threads). On its clock-tree database the equivalence, RTL and gate-level checks pass, where run 7's final database fails all three. A threshold-voltage ECO on the routed database, tried on run 7, takes setup from -35.3 ps to +0.4 ps. Run 8 has no final database or sign-off run yet ([runs/macro_clock_rebuild.rst](runs/macro_clock_rebuild.rst)).
+The flow has changed since run 7 where its sign-off found faults: the clock-tree stage kept seven macro clock pins on another clock's tree, synthesis renamed state, 64 constant nets of 73 loads each, driven by inverters fed by tie cells, were left over the slew limit, since repair leaves nets behind ties alone, and the final stage's own timing did not read the extracted wires once a corner. Run 8, a rebuild with these fixes, has reached the router's first iteration (54,216 violations, 76 minutes on 12 threads). On its clock-tree database the equivalence, RTL and gate-level checks pass, where run 7's final database fails all three. A threshold-voltage ECO on the routed database, tried on run 7, takes setup from -35.3 ps to +0.4 ps. Run 8 has no final database or sign-off run ([runs/macro_clock_rebuild.rst](runs/macro_clock_rebuild.rst)).
+
+Synthesis is now flat, so that constants and unused outputs cross the units' boundaries before mapping. The netlist falls from 171,604 to 116,241 cells, and sign-off's size check passes on it. The outline again follows the synthesized area at 52% utilization (157.14 x 314.28 um). Run 9, on commit 1ad9958, is a rebuild from synthesis with these settings and is in progress ([runs/flat_synthesis.rst](runs/flat_synthesis.rst)).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -21,12 +23,13 @@ The flow has changed since run 7 where its sign-off found faults: the clock-tree
 | bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, commit 6603e9f |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | `signoff run --only mutants`, commit 6603e9f |
 | line and branch coverage | 90% each | 99.0% of lines, 98.3% of branches | `signoff run --only coverage`, commit 6603e9f |
-| synthesized cells | at most 150,000 (1.5 x the limits' 100,000); the requirements plan about 50,000 | 172,585 | run 4 |
-| placed cells | about 50,000 | 186,648, of which 19,188 ties | run 4 |
-| utilization at floorplan | 52% | 51.85% | run 4 |
-| outline | twice as tall as wide | 172.8 x 345.6 um, frozen | run 4 |
+| synthesized cells | at most 150,000 (1.5 x the limits' 100,000); the requirements plan about 50,000 | 116,230 (172,585 in run 4) | run 9, `signoff run --only size` |
+| placed cells | about 50,000 | 116,707, of which 292 ties (186,648 and 19,188 in run 4) | run 9, `make cell-counts` |
+| utilization at floorplan | 52% | 52.16% | run 9 |
+| outline | twice as tall as wide | 157.14 x 314.28 um, from the synthesized area (172.8 x 345.6 um in runs 2 to 8) | run 9 |
 | core setup slack at placement, slow corner | at least -50 ps | -45.8 ps after electrical repair, +0.65 ps after setup repair | run 4 |
-| SLVT share | at most 28% of cells | 3.5% after placement | run 4, `scripts/check_slvt.py` |
+| core setup slack at placement, run 9 | at least -50 ps | -143.7 ps after electrical repair, -0.00 ps after setup repair | run 9 |
+| SLVT share | at most 28% of cells | 10.0% after placement (3.5% in run 4) | run 9, `make cell-counts` |
 | scan chains | 32, balanced within 10% | 32 of 820 or 821 flops (0.1%), 350 lockup latches, ends within 12 um of the south edge | run 4, `scripts/scan_chains.py` |
 | scan shift through every chain | all 32 | 32 of 32 on the stitched netlist (runs 3 and 4) | run 4, `scripts/scan_shift.py` |
 | no unknown control output after reset | none | none | `scripts/xcheck.py` on RTL |
@@ -49,7 +52,7 @@ Bench figures come from the commit that carries this README; run 3 is commit 566
 
 ### RTL freeze
 
-The RTL is frozen at commit 6603e9f. Run 4 measured 21,948 um2 of synthesized cells and 7,865 um2 of macros; at 52% utilization with the height twice the width this gives a die of 172.8 x 345.6 um (core 168.5 x 341.3 um), which `flow/floorplan.tcl` now uses as a fixed outline. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 6603e9f, and is open again for the size, the route that does not fit this machine and the missing EHT multiple-RU codes. Until it is frozen again, `flow/floorplan.tcl` derives the outline from each synthesized netlist: 52% utilization with the height twice the width. Run 9 measured 16,844 um2 of synthesized cells and 7,865 um2 of macros, which gives a die of 157.14 x 314.28 um (runs 2 to 8 used 172.8 x 345.6 um from run 4's area).
 
 ### Closed
 
@@ -68,7 +71,7 @@ Each is listed in [signoff/pending](signoff/pending) or below.
 - The ECO's setup figure is the flow's timing on a trial; sign-off has not read an ECO'd database. Reading the SPEF back warns of one cloned clock gate whose name holds a slash, whose parasitics are then not read.
 - Hold depends on repair: before it, 5,798 (run 7) and 4,757 (run 8) endpoints miss hold after the tree, most of them scan inputs. The clock paths of neighbouring flops part just below the root buffer, and the 5% early and late derates alone then take about 30 ps at the fast corner ([runs/first_route.rst](runs/first_route.rst)).
 - The 883 clock gates get a tree of their own, clocked up to 335 ps before the registers that drive their enables; the enable pins hold the worst setup paths before repair (-251 ps in run 7, -291 ps in run 8).
-- The design is more than three times its planned size: the soft-bit buffer keeps its 64 queue states and 128 slot lists in flip-flops (75,280 synthesized cells against a plan of 4,000), each decoder maps to about 18,000 cells against 7,500 and the combiner to 17,100 against 4,500. The locked limits plan 100,000 cells where the requirements plan about 50,000.
+- The design is more than twice its planned size after flat synthesis: the soft-bit buffer keeps its 64 queue states and 128 slot lists in 12,610 flip-flops (43,279 synthesized cells against a plan of 4,000), each decoder maps to about 11,300 cells against 7,500 and the combiner to 15,900 against 4,500 (run 9). The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes at 116,230 while the requirements' estimate is missed.
 - After SLVT recovery and repair many paths sit near zero slack at placement, which leaves little for the tree and the routed wires.
 - EHT multiple-RU (MRU) allocation codes are not resolved: a content channel that uses one is reported as a lost common field (doc/formats.rst, EHT subfields).
 - Three mutants survive over all modules and three in control; two of them (a configuration flop's reset reloaded before use, the record queue's chip enable) change nothing at the ports.
