@@ -17,7 +17,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 # the platform sets its own list, so the full list goes on make's command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: kit synth floorplan pdn scan gpl stitch place cts route final gds flow views signoff ci-flow cell-counts check-floorplan test cases cases-check
+.PHONY: check-withdrawn check-withdrawn-self-test kit synth floorplan pdn scan gpl stitch place cts route final gds flow views signoff ci-flow cell-counts check-floorplan test cases cases-check
 
 kit: $(KIT)/.made
 
@@ -122,6 +122,7 @@ signoff: views
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-macro-clocks || status=1; \
+	$(MAKE) check-withdrawn || status=1; \
 	exit $$status
 
 # flow gate: constraints in both modes, macros and supplies on the globally placed, stitched design
@@ -129,6 +130,13 @@ ci-flow: $(BUILD)/3_2_stitch.odb
 	for mode in func shift; do \
 	    CHECK_DB=$< CHECK_MODE=$$mode $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow_$$mode.log || exit 1; \
 	done
+
+# no view of the withdrawn 256x256 shape in the kit copy, and a netlist that uses it fails
+check-withdrawn: $(BUILD)/1_synth.v
+	python3 scripts/check_withdrawn.py $<
+
+check-withdrawn-self-test: $(KIT)/.made
+	python3 scripts/check_withdrawn.py --expect-fail tests/cases/withdrawn_shape.v
 
 check-floorplan: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py $<
@@ -152,7 +160,7 @@ cases-check:
 	rm -rf build/cases
 	mkdir -p build/cases
 	SIGX_CASES=build/cases python3 model/gen_cases.py
-	diff -r -q -x scan_small.v tests/cases build/cases
+	diff -r -q -x scan_small.v -x withdrawn_shape.v tests/cases build/cases
 
 # own checks: scan chains, scan shift, SLVT share, unknown states after reset
 include scripts/checks.mk
