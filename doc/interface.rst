@@ -462,7 +462,7 @@ The AHB-Lite port is a zero-wait-state slave. ``ahb_hreadyout`` is always high a
      - 0
      - [15:0] records sent
 
-The counters count in the core domain, wrap at 16 bits and are never cleared except by a core reset. The fabric side holds a snapshot of all counters and of ``STATUS``, taken at one core cycle, and a read returns the latest snapshot without waiting. A new snapshot is taken about every 12 ``fab_clk`` cycles while the core is out of reset (:doc:`specification`, Crossings). ``STATUS.SNAPSHOTS`` increments with each snapshot, so software can wait for a fresh one.
+The reset column gives each register's value after a fabric reset (Resets). The counters count in the core domain, wrap at 16 bits and are never cleared except by a core reset. The fabric side holds a snapshot of all counters and of ``STATUS``, taken at one core cycle, and a read returns the latest snapshot without waiting. A new snapshot is taken about every 12 ``fab_clk`` cycles while the core is out of reset (:doc:`specification`, Crossings). ``STATUS.SNAPSHOTS`` increments with each snapshot, so software can wait for a fresh one.
 
 Configuration reaches the core by the same handshake. A write to ``CTRL`` or ``RADIO_EN`` takes effect in the core within 40 ``fab_clk`` cycles. A packet whose header is accepted before that is handled with the old value, and a packet is handled with one value from its header to its last beat.
 
@@ -534,7 +534,7 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` may be asserted at any time. The core domain enters reset at the second ``core_clk`` edge after the assertion is seen and leaves it at the second edge after the release is seen. While the core is in reset, ``ing_tready`` and ``rec_tvalid`` are low and every queue, copy sum, slot, decoder, record and counter is cleared. Records in the record queue are lost. After reset the core takes the configuration from the fabric side by one handshake before it raises ``ing_tready`` (about 10 ``fab_clk`` cycles). The first beat that it accepts is taken as the start of a stream: a payload beat is stray, so ingress resynchronizes on the first header. While ``scan_mode`` is high the synchronized core reset is held inactive, so ``core_rst_n`` has no effect in test mode. The fabric registers keep their values through a core reset, and ``STATUS.CORE_READY`` reads 0 from the next snapshot after the core went into reset until the first one after it is ready again.
+``core_rst_n`` may be asserted at any time. The core domain enters reset at the second ``core_clk`` edge after the assertion is seen and leaves it at the second edge after the release is seen. While the core is in reset, ``ing_tready`` and ``rec_tvalid`` are low and every queue, copy sum, slot, decoder, record and counter is cleared. Records in the record queue are lost. After reset the core takes the configuration from the fabric side by one handshake before it raises ``ing_tready`` (about 10 ``fab_clk`` cycles). The first beat that it accepts is taken as the start of a stream: a payload beat is stray, so ingress resynchronizes on the first header. While ``scan_mode`` is high the synchronized core reset is held inactive, so ``core_rst_n`` has no effect in test mode. The fabric registers keep their values through a core reset. No snapshot is taken while the core is in reset, so ``STATUS`` and the counters read the last snapshot from before the reset until the first snapshot after it. That snapshot is taken by the handshake that brings the configuration, and it reads 0 in every counter and in ``STATUS.CORE_READY``, and 128 in ``STATUS.FREE_SLOTS``. ``STATUS.CORE_READY`` reads 1 again from the next snapshot.
 
 Fabric reset
 ~~~~~~~~~~~~

@@ -21,6 +21,8 @@ module sigx_tb;
   localparam int POOL_SLOTS = 128;
   localparam int FRESH_SNAPSHOTS = 4;
   localparam int SCAN_RESET_CYCLES = 20;
+  localparam int REGISTER_COUNT = 15;
+  localparam int RESET_SPACING = 24;
 
   // ports
   logic          core_clk = 0;
@@ -781,6 +783,158 @@ module sigx_tb;
       void'(report($sformatf("STATUS.SNAPSHOTS reads %0d just after the %s", status[31:16], after)));
   endfunction
 
+  // register map in offset order, with the fields each register defines and its reset value
+  function automatic logic [31:0] register_mask(int index);
+    case (index)
+      0: return '1;
+      1: return 32'h3;
+      2: return 32'hff;
+      3: return 32'hffff_ff01;
+      default: return 32'hffff;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_reset_value(int index);
+    case (index)
+      0: return ID_VALUE;
+      1: return 32'h3;
+      2: return 32'hff;
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic string register_name(int index);
+    string names [REGISTER_COUNT] = '{"ID", "CTRL", "RADIO_EN", "STATUS", "PKT_ACCEPTED", "PKT_HDR_ERR",
+                                      "PKT_LEN_ERR", "PKT_DISABLED", "COPY_DROP", "SEQ_DROP", "BLK_UNFINISHED",
+                                      "CRC_FAIL_COMMON", "CRC_FAIL_USER", "BLK_DECODED", "REC_SENT"};
+    return names[index];
+  endfunction
+
+  function automatic void check_register(int i, int index, logic [31:0] value, string after);
+    logic [31:0] mask = register_mask(index);
+    if ((op_rdata[i] & mask) !== (value & mask))
+      void'(report($sformatf("%s read %h in the first cycle after the %s, expected %h",
+                             register_name(index), op_rdata[i] & mask, after, value & mask)));
+  endfunction
+
+  // radios whose headers appear in a segment, which must stay enabled while it runs
+  function automatic logic [7:0] segment_radios(int segment);
+    logic [7:0] radios = '0;
+    for (int i = segment_first[segment]; i < segment_end[segment]; i++)
+      if (item_kind[i] == "B" && item_value[i] / 2 == 1)
+        radios[item_data[i][2:0]] = 1;
+    return radios;
+  endfunction
+
+  // one fabric reset, with other values written before it, and reads from the first cycle after it
+  task automatic fabric_reset_read(int index, logic [31:0] ctrl_before, logic [31:0] radio_en_before);
+    fab_edge();
+    ahb_add(1, ADDR_CTRL, ctrl_before);
+    ahb_add(1, ADDR_RADIO_EN, radio_en_before);
+    ahb_run();
+    ahb_hresetn = 0;
+    repeat (2) fab_edge();
+    ahb_hresetn = 1;
+    ahb_add(0, 32'(4 * index), '0);
+    ahb_add(0, ADDR_ID, '0);
+    ahb_add(0, ADDR_CTRL, '0);
+    ahb_add(0, ADDR_RADIO_EN, '0);
+    ahb_add(0, ADDR_STATUS, '0);
+    ahb_run();
+    current_ctrl = 32'h3;
+    current_radio_en = 32'hff;
+    check_register(0, index, register_reset_value(index), "fabric reset");
+    check_op(1, '1, ID_VALUE);
+    check_op(2, 32'h3, 32'h3);
+    check_op(3, 32'hff, 32'hff);
+    check_fresh_snapshots(op_rdata[4], "fabric reset");
+  endtask
+
+  // every register read first after a fabric reset of its own, all in mid-traffic; the
+  // values written before each reset keep the segment's radios enabled and differ elsewhere
+  task automatic fabric_reset_every_register(int segment);
+    logic [7:0] radios = segment_radios(segment);
+    for (int index = 0; index < REGISTER_COUNT; index++) begin
+      while (beats_accepted < (index + 1) * segment_beats[segment] / RESET_SPACING)
+        @(negedge core_clk);
+      if (driver_done())
+        void'(report($sformatf("fabric reset %0d came after the traffic of segment %0d", index, segment)));
+      fabric_reset_read(index, 32'h1, {24'h0, radios});
+    end
+  endtask
+
+  // first snapshots after a core reset: every counter cleared, CORE_READY 0 and the pool
+  // full, then CORE_READY 1 once the configuration is in
+  task automatic check_snapshots_after_core_reset(logic [31:0] held_status);
+    logic [31:0] status;
+    logic [31:0] counter;
+    int polls = 0;
+    do begin
+      ahb_read(ADDR_STATUS, status);
+      polls++;
+      if (polls > 100)
+        stop_run("no snapshot after the core reset");
+    end while (status[31:16] === held_status[31:16]);
+    if (status[31:16] !== held_status[31:16] + 16'd1 || status[0] !== 0 || status[15:8] !== 8'(POOL_SLOTS))
+      void'(report($sformatf("first STATUS after the core reset reads %h, snapshots %0d before it", status, held_status[31:16])));
+    do begin
+      ahb_read(ADDR_STATUS, status);
+      polls++;
+      if (polls > 100)
+        stop_run("no second snapshot after the core reset");
+    end while (status[31:16] === held_status[31:16] + 16'd1);
+    if (status[0] !== 1)
+      void'(report("STATUS.CORE_READY still 0 in the second snapshot after the core reset"));
+  endtask
+
+  // one core reset in mid-traffic with a read of one register from the first fab_clk cycle
+  // after it ends. No snapshot is taken while the core is in reset, so the counters and
+  // STATUS must read as they did during the reset.
+  task automatic core_reset_read(int index);
+    logic [31:0] held;
+    logic [31:0] held_status;
+    @(posedge core_clk);
+    #(core_period * 0.37);
+    core_rst_n = 0;
+    while (!core_in_reset)
+      @(negedge core_clk);
+
+    // a copy acknowledged just before the reset may still land in the first cycles
+    repeat (4) fab_edge();
+    ahb_add(0, 32'(4 * index), '0);
+    ahb_add(0, ADDR_STATUS, '0);
+    ahb_run();
+    held = op_rdata[0];
+    held_status = op_rdata[1];
+    if (index == 1)
+      held = current_ctrl;
+    else if (index == 2)
+      held = current_radio_en;
+    else if (index == 0)
+      held = ID_VALUE;
+
+    @(posedge core_clk);
+    #(core_period * 0.61);
+    core_rst_n = 1;
+    while (core_in_reset)
+      @(negedge core_clk);
+    fab_edge();
+    ahb_add(0, 32'(4 * index), '0);
+    ahb_run();
+    check_register(0, index, held, "core reset");
+    check_snapshots_after_core_reset(held_status);
+  endtask
+
+  task automatic core_reset_every_register(int segment);
+    for (int index = 0; index < REGISTER_COUNT; index++) begin
+      while (beats_accepted < (index + 1) * segment_beats[segment] / RESET_SPACING)
+        @(negedge core_clk);
+      if (driver_done())
+        void'(report($sformatf("core reset %0d came after the traffic of segment %0d", index, segment)));
+      core_reset_read(index);
+    end
+  endtask
+
   // segment steps
   task automatic apply_settings(int segment);
     if (!segment_has_settings[segment])
@@ -907,7 +1061,8 @@ module sigx_tb;
         void'(report("K lines of the interrupted segment cannot be checked"));
     apply_settings(0);
     start_driver(0);
-    while (beats_accepted < segment_beats[0] / 2)
+    core_reset_every_register(0);
+    while (beats_accepted < segment_beats[0] * 3 / 4)
       @(negedge core_clk);
     @(posedge core_clk);
     #(core_period * 0.37);
@@ -934,6 +1089,8 @@ module sigx_tb;
     last_accept_edge = core_edges;
     switch_request = 1;
 
+    while (core_in_reset)
+      @(negedge core_clk);
     fab_edge();
     ahb_add(1, ADDR_RADIO_EN, current_radio_en);
     ahb_add(0, ADDR_ID, '0);
@@ -953,6 +1110,8 @@ module sigx_tb;
 
   // fabric reset in mid-traffic, with a write before and after its release
   task automatic run_fabric_reset();
+    if (segment_count < 2)
+      stop_run("reset_fabric needs two segments");
     apply_settings(0);
     start_driver(0);
     while (beats_accepted < segment_beats[0] / 2)
@@ -990,7 +1149,14 @@ module sigx_tb;
     wait_driver();
     wait_records(0);
     check_counters(0);
-    for (int segment = 1; segment < segment_count; segment++)
+
+    apply_settings(1);
+    start_driver(1);
+    fabric_reset_every_register(1);
+    wait_driver();
+    wait_records(1);
+    check_counters(1);
+    for (int segment = 2; segment < segment_count; segment++)
       run_segment(segment);
   endtask
 
@@ -1061,6 +1227,10 @@ module sigx_tb;
     check_op(3, 32'hff, 32'ha5);
     check_op(4, '1, ID_VALUE);
     check_op(6, 32'h3, 32'h0);
+
+    // fabric resets from a cleared configuration
+    fabric_reset_read(1, 32'h0, 32'h0);
+    fabric_reset_read(2, 32'h0, 32'h0);
 
     // restore the reset values before traffic
     ahb_write(ADDR_CTRL, 32'h3);
