@@ -922,6 +922,8 @@ def write_run(run, check=None):
         for item in segment.items:
             if item[0] == 'B':
                 stim.append('B %d %d %016x' % (item[1], item[2], item[3]))
+            elif item[0] == 'W':
+                stim.append('W %d' % item[1])
             else:
                 stim.append('G %d' % item[1])
     stim.append('E')
@@ -1525,6 +1527,16 @@ def build_review():
     packets = a.all_packets()
     packets[-1]['beats'] = packets[-1]['beats'][:4]
     run.segment().add(packets).add(simple(rng, 2, fmt=EHT, bw=0, mcs=1).all_packets())
+
+    # a single user block that has its real length but not its nominal one when ingress
+    # pauses; the count comes back in the pause, and the record must leave before the
+    # next symbol
+    lone = Ppdu(random.Random(124), 1, HE, 0, 0, 0).set_ofdma({0: [192]}, {0: 0}).finish(symbols=3)
+    assert lone.channels[0].layout == [('common1', 0, 18), ('user', 18, 31)]
+    segment = run.segment()
+    segment.add(lone.symbol_packets(0) + lone.symbol_packets(1))
+    segment.add_items([('W', 1)])
+    segment.add(lone.symbol_packets(2))
     return run
 
 

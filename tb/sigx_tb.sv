@@ -16,6 +16,7 @@ module sigx_tb;
   localparam int INGRESS_STOPPED = 300;
   localparam int DRAINED_STALL = 3000;
   localparam int QUIET_CYCLES = 200;
+  localparam int PAUSE_LIMIT = 2000;
   localparam int WATCHDOG_CYCLES = 1000000;
   localparam int MAX_ERROR_LINES = 12;
   localparam int POOL_SLOTS = 128;
@@ -276,6 +277,14 @@ module sigx_tb;
           item_value.push_back(first);
           item_data.push_back('0);
         end
+        "W": begin
+          count = $sscanf(line, "W %d", first);
+          if (count != 1 || segment_count == 0)
+            stop_run({path, ": bad line '", line, "'"});
+          item_kind.push_back("W");
+          item_value.push_back(first);
+          item_data.push_back('0);
+        end
         "E": begin
           ended = 1;
           if (segment_count > 0)
@@ -376,6 +385,7 @@ module sigx_tb;
   int     drive_end = 0;
   int     drive_gap = 0;
   int     drive_last_beat = -1;
+  int     pause_edges = 0;
   bit     drive_skip_gaps = 0;
   bit     switch_request = 0;
   int     switch_segment = 0;
@@ -573,7 +583,24 @@ module sigx_tb;
         drive_pos++;
       end
 
-    if (drive_gap == 0 && drive_pos < drive_end) begin
+    // a pause holds ingress until the segment has given the stated number of records. The
+    // count of a lone PPDU comes back within a few hundred cycles, and a block that is
+    // complete by then must not wait for a later symbol.
+    if (drive_gap == 0 && drive_pos < drive_end && item_kind[drive_pos] == "W") begin
+      if (segment_received[current_segment] >= item_value[drive_pos]) begin
+        drive_pos++;
+        pause_edges = 0;
+      end else if (pause_edges == PAUSE_LIMIT) begin
+        void'(report($sformatf("segment %0d gave %0d of %0d records in a pause of %0d cycles",
+                               current_segment, segment_received[current_segment], item_value[drive_pos], PAUSE_LIMIT)));
+        drive_pos++;
+        pause_edges = 0;
+      end else begin
+        pause_edges++;
+      end
+    end
+
+    if (drive_gap == 0 && drive_pos < drive_end && item_kind[drive_pos] == "B") begin
       ing_tvalid <= 1;
       ing_tdata <= item_data[drive_pos];
       ing_tuser <= item_value[drive_pos] / 2;
