@@ -44,7 +44,7 @@ First review
      - with a synchronizer on the fabric reset, an AHB write in the first cycle after reset completed OKAY and was lost
      - high
      - the fabric reset is ``ahb_hresetn``, synchronous to ``fab_clk``, with no synchronizer
-     - ``reset_fabric`` and ``reset_core`` runs: AHB write and read in the first cycle after each reset
+     - ``reset_fabric`` and ``reset_core`` runs: an AHB write, and a read of every register, in the first cycle after each reset
    * - R7
      - a dropped last-symbol packet let the next PPDU's symbol 0 join the open block; a missing last copy left the copy sum open; after a core reset a payload beat was taken as a header
      - medium
