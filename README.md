@@ -20,9 +20,9 @@ Synthesis is now flat, so that constants and unused outputs cross the units' bou
 |---|---|---|---|
 | sustained rate, `workload` | at least 1,700 steps per 1,000 cycles | 2,313 | bench on RTL, commit 6603e9f |
 | soft-buffer read latency, `latency` | at most 4 cycles | 4 | bench on RTL, commit 6603e9f |
-| bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, commit 6603e9f |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | `signoff run --only mutants`, commit 6603e9f |
-| line and branch coverage | 90% each | 99.0% of lines, 98.3% of branches | `signoff run --only coverage`, commit 6603e9f |
+| bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, commit 67ff76d |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | `signoff run --only mutants`, commit 67ff76d |
+| line and branch coverage | 90% each | 99.0% of lines, 98.3% of branches | `signoff run --only coverage`, commit 67ff76d |
 | synthesized cells | at most 150,000 (1.5 x the limits' 100,000); the requirements plan about 50,000 | 116,230 (172,585 in run 4) | run 9, `signoff run --only size` |
 | placed cells | about 50,000 | 116,707, of which 292 ties (186,648 and 19,188 in run 4) | run 9, `make cell-counts` |
 | utilization at floorplan | 52% | 52.16% | run 9 |
@@ -74,7 +74,9 @@ Each is listed in [signoff/pending](signoff/pending) or below.
 - The design is more than twice its planned size after flat synthesis: the soft-bit buffer keeps its 64 queue states and 128 slot lists in 12,610 flip-flops (43,279 synthesized cells against a plan of 4,000), each decoder maps to about 11,300 cells against 7,500 and the combiner to 15,900 against 4,500 (run 9). The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes at 116,230 while the requirements' estimate is missed.
 - After SLVT recovery and repair many paths sit near zero slack at placement, which leaves little for the tree and the routed wires.
 - EHT multiple-RU (MRU) allocation codes are not resolved: a content channel that uses one is reported as a lost common field (doc/formats.rst, EHT subfields).
-- Three mutants survive over all modules and three in control; two of them (a configuration flop's reset reloaded before use, the record queue's chip enable) change nothing at the ports.
+- Three mutants survive over all modules and three in control (27 of 30 and 17 of 20 caught, `signoff run --only mutants` on commit 67ff76d). Every register is now read by AHB in the first cycle after each reset ends, and a held ingress after a complete block catches the fill engine's touch path. Of the survivors over both draws, five change nothing that a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), `pick_select` loaded every cycle (read only with `pick_valid`), and two in the block-length logic of common blocks (no input reaches them). The sixth, the early count refresh turned off, delays a record by 2 to 4 cycles where the latency table gives no rule.
+- The bench runs take 73 s together, against the 40 s that keeps gatesim and mutants quick.
+- An HE 20 MHz PPDU at MCS 0 with one user over two symbols, with a pause of 45 to 47 cycles between them, gives a first record 92 to 94 cycles after the last beat, where the latency table gives 91 (a 44-cycle or a 48-cycle pause gives 91). The table or the RTL needs a decision; the latency cases use pauses of 300 to 600 cycles.
 
 ## Layout of the repository
 
