@@ -1,7 +1,7 @@
 Memory rebank
 =============
 
-The memory release withdrew the 256x256 single-port shape that the soft-bit buffer had been planned on (two macros, 131,072 bits, double-buffered). The buffer is now four 256x128 single-port macros, addressed together, so a buffer row of 512 bits still comes from one address. The decision memories (four 128x64 two-clock register files, one per decoder) and the record queue (two 256x64 macros, 256 records) are unchanged. The kit script removes every view of the withdrawn shape from the run-time copy of the platform, so an instance of it fails synthesis with an unknown module.
+The memory release withdrew the 256x256 single-port shape that the soft-bit buffer had been planned on (two macros, 131,072 bits, double-buffered). The buffer is now four 256x128 single-port macros, addressed together, so a buffer row of 512 bits still comes from one address. The decision memories (four 128x64 two-clock register files, one per decoder) and the record queue (two 256x64 macros, 256 records) are unchanged. The kit script removes every view of the withdrawn shape from the run-time copy of the platform, so an instance of it fails synthesis with an unknown module. ``make check-withdrawn`` links the synthesized netlist against that copy and fails on any unknown module or any mention of the shape. Its self-test, a hand-written netlist with one instance of the shape (``tests/cases/withdrawn_shape.v``), must fail the same check. Both run in CI.
 
 Macro placement
 ---------------
