@@ -147,7 +147,9 @@ def eht_users(code):
         return [6, 5, 5, 4, 6, 5, 5, 4, 4, 3][code - 16]
     if code < 31:
         return 0
-    if 64 <= code < 104:
+    if 32 <= code < 56:
+        return [7, 6, 6, 5, 7, 6, 6, 5, 5, 4, 4, 3, 5, 4, 4, 3, 2, 3, 2, 3, 4, 4, 5, 4][code - 32]
+    if 64 <= code < 256:
         return (code & 7) + 1
     return None
 
@@ -198,7 +200,7 @@ def owner(fmt, bw, n):
 def large_codes(fmt, size):
     if fmt == HE:
         return {4: (200, 114), 5: (208, 115), 6: (216, 115)}[size]
-    return {4: (72, None), 5: (80, None), 6: (88, None), 7: (96, None)}[size]
+    return {4: (72, None), 5: (80, None), 6: (88, None)}[size]
 
 
 def random_allocation(rng, fmt, bw, mimo=3):
@@ -212,7 +214,8 @@ def random_allocation(rng, fmt, bw, mimo=3):
     while n < subchannels:
         pick = rng.random()
         if fmt == EHT and bw == 4 and n == 0 and pick < 0.03:
-            span, size = 16, 7
+            # a 2x996-tone RU in each 160 MHz half
+            span, size = 16, 6
         elif bw >= 3 and n % 8 == 0 and pick < 0.06:
             span, size = 8, 6
         elif bw >= 2 and n % 4 == 0 and pick < 0.15:
@@ -427,6 +430,14 @@ class Ppdu:
     def padding(self, cc):
         channel = self.channels[cc]
         return self.symbols * self.shape.steps - len(channel.stream)
+
+    def break_crc(self, cc, kind, number=0):
+        # flips the first CRC bit before coding, so that the block fails its CRC whatever the noise
+        blocks = [entry for entry in self.channels[cc].layout if entry[0] == kind]
+        _, start, length = blocks[number]
+        self.channels[cc].stream[start + length - 10] ^= 1
+        self.clean = False
+        return self
 
     def corrupt(self, cc, kind, number=0):
         blocks = [entry for entry in self.channels[cc].layout if entry[0] == kind]
@@ -672,6 +683,29 @@ SMALL = {
 HE_GROUPS = ['52 52 - 106y', '106y - 52 52', '26 26 26 26 26 106y', '26 26 52 26 106y', '52 26 26 26 106y',
              '52 52 26 106y', '106y 26 26 26 26 26', '106y 26 26 26 52', '106y 26 52 26 26', '106y 26 52 52']
 EHT_GROUPS = HE_GROUPS[2:] + ['52 52 - 52 52', '106y 26 106z']
+
+# EHT codes 32 to 55 as (size, slot) from the lowest frequency: 26-tone slots 0 to 8, 52-tone
+# slots 0 to 3, 106-tone slots 0 and 1, and for the MRUs (sizes 8 and 9) the MRU number less one
+LEFT = {0: [(0, 0), (0, 1), (0, 2), (0, 3)], 1: [(0, 0), (0, 1), (1, 1)], 2: [(1, 0), (0, 2), (0, 3)], 3: [(1, 0), (1, 1)]}
+RIGHT = {0: [(0, 5), (0, 6), (0, 7), (0, 8)], 1: [(0, 5), (0, 6), (1, 3)], 2: [(1, 2), (0, 7), (0, 8)], 3: [(1, 2), (1, 3)]}
+MRU_52_LOW = [(0, 0), (8, 0), (0, 4)]
+MRU_52_HIGH = [(8, 2), (0, 8)]
+EHT_MRU_CODES = {}
+for half in range(4):
+    EHT_MRU_CODES[32 + half] = LEFT[half] + [(0, 4)] + MRU_52_HIGH
+    EHT_MRU_CODES[36 + half] = MRU_52_LOW + RIGHT[half]
+    EHT_MRU_CODES[40 + half] = LEFT[half] + [(9, 1)]
+    EHT_MRU_CODES[44 + half] = [(9, 0)] + RIGHT[half]
+EHT_MRU_CODES.update({
+    48: [(9, 0), (2, 1)],
+    49: [(9, 0)] + MRU_52_HIGH,
+    50: [(2, 0), (9, 1)],
+    51: [(0, 0), (8, 0), (9, 1)],
+    52: [(2, 0), (0, 4)] + MRU_52_HIGH,
+    53: MRU_52_LOW + [(2, 1)],
+    54: MRU_52_LOW + MRU_52_HIGH,
+    55: [(1, 0), (8, 1), (1, 2), (1, 3)],
+})
 SUBCHANNEL_BASE = [0, 9, 19, 28]
 
 
@@ -702,14 +736,25 @@ def sent_rus(fmt, code):
             pattern, y, z = EHT_GROUPS[code - 16], 0, 0
         elif code < 31:
             return []
-        else:
+        elif code < 64:
+            return [(size, slot, 1) for size, slot in EHT_MRU_CODES[code]]
+        elif code < 96:
             return [(3 + (code - 64) // 8, 0, (code & 7) + 1)]
+        elif code < 160:
+            return [(10 + (code - 96) // 32, (code >> 3) & 3, (code & 7) + 1)]
+        elif code < 192:
+            return [(14, (code >> 3) & 3, (code & 7) + 1)]
+        else:
+            return [(15, (code >> 3) & 7, (code & 7) + 1)]
     return [(size, slot, {0: 1, 'y': y + 1, 'z': z + 1}[users]) for size, slot, users in SMALL[pattern]]
 
 
 def sent_index(size, slot, n):
     if size == 0:
         return 37 * (n // 4) + SUBCHANNEL_BASE[n % 4] + slot + 1
+    if size >= 8:
+        # MRUs: three 52+26 and two 106+26 per 20 MHz, four 484+242 per 80 MHz and four 996+484 per 160 MHz
+        return {8: 3 * n, 9: 2 * n, 10: n - n % 4, 11: n - n % 8, 14: 0, 15: 0}[size] + slot + 1
     return [None, 4 * n + slot + 1, 2 * n + slot + 1, n + 1, n // 2 + 1, n // 4 + 1, n // 8 + 1, 1][size]
 
 
@@ -1094,9 +1139,12 @@ def build_formats():
             ppdus.append(full_ppdu(rng, radio, EHT, bw, 2, mcs, total=total, padding=22, minimum=2))
     ppdus.append(ofdma_ppdu(rng, 6, EHT, 4, 0, targets={cc: 1 for cc in range(8)}, padding=22, minimum=2, most=32))
     ppdus.append(ofdma_ppdu(rng, 7, EHT, 3, 15, targets={0: 1, 1: 3, 2: 1, 3: 2}, padding=22, minimum=2, most=32))
-    for radio, fmt, bw, size, mcs in [(0, HE, 2, 5, 1), (1, HE, 3, 6, 3), (2, EHT, 3, 6, 1), (3, EHT, 4, 7, 3)]:
+    for radio, fmt, bw, size, mcs in [(0, HE, 2, 5, 1), (1, HE, 3, 6, 3), (2, EHT, 3, 6, 1)]:
         ppdus.append(Ppdu(rng, radio, fmt, bw, 0, mcs).set_ofdma(
             *large_allocation(rng, fmt, bw, size)).finish(padding=22, minimum=2))
+    for radio, bw, plan, mcs in MRU_PLANS:
+        ppdus.append(Ppdu(rng, radio, EHT, bw, 0, mcs).set_ofdma(
+            *mru_allocation(rng, bw, plan)).finish(padding=22, minimum=2))
     streams = [[] for _ in range(8)]
     for ppdu in ppdus:
         streams[ppdu.radio].append(ppdu)
@@ -1161,6 +1209,25 @@ def build_formats():
                 stream.pop(0)
                 position[r] = 0
     return run
+
+
+# multiple RUs at 80, 160 and 320 MHz: codes by subchannel, with 'y' for a random user count
+# of the MRU in that content channel, and small MRUs in the subchannels that they leave free
+MRU_PLANS = [
+    (4, 2, {0: (112, 'y'), 1: (112, 'y'), 2: 49, 3: 28}, 1),
+    (5, 3, {0: (152, 'y'), 1: (152, 'y'), 4: 29, 5: 29, 6: 55, 7: 51}, 1),
+    (3, 4, {0: (184, 'y'), 1: (184, 'y'), 12: (104, 'y'), 13: 36, 14: 29, 15: (104, 'y')}, 3),
+    (6, 4, {0: (224, 'y'), 1: (224, 'y'), 8: 40, 9: 53, 10: 29, 11: 29}, 1),
+]
+
+
+def mru_allocation(rng, bw, plan):
+    count = subfield_count(EHT, bw)
+    codes = {cc: [30] * count for cc in range(channel_count(EHT, bw, 0))}
+    for n, code in plan.items():
+        cc, i = owner(EHT, bw, n)
+        codes[cc][i] = code[0] + rng.randint(0, 3) if isinstance(code, tuple) else code
+    return codes, {cc: 0 for cc in codes}
 
 
 def large_allocation(rng, fmt, bw, size):
@@ -1386,7 +1453,7 @@ def build_malformed():
     a = simple(rng, 6, fmt=EHT, bw=0, mcs=1, targets={0: 2})
     header = a.all_packets()[0]['beats'][0]
     segment.add_items([('B', 1, 1, header[2])])
-    codes = {0: [40]}
+    codes = {0: [57]}
     reserved = Ppdu(rng, 6, EHT, 0, 0, 1).set_ofdma(codes, {0: 0}).finish(minimum=2)
     reserved.clean = False
     segment.add(around(rng)).add(reserved.all_packets()).add(simple(rng, 6, fmt=EHT, bw=0).all_packets())
@@ -1437,8 +1504,9 @@ def build_registers():
     last_fail = ofdma_ppdu(rng, 0, HE, 1, 1, targets={0: 3, 1: 4}, most=8)
     last_fail.corrupt(0, 'user', 1)
     last_fail.corrupt(1, 'user', 0)
-    common_fail = ofdma_ppdu(rng, 1, EHT, 0, 3, targets={0: 3}, most=8)
-    common_fail.corrupt(0, 'common1')
+    allocation = targeted_allocation(rng, EHT, 0, {0: 3})
+    common_fail = Ppdu(rng, 1, EHT, 0, 0, 3).set_ofdma(*allocation)
+    common_fail.break_crc(0, 'common1').finish()
     segment.expect_failures += [(last_fail, 0, 'user'), (last_fail, 1, 'user'), (common_fail, 0, 'common')]
     streams = [[last_fail, simple(rng, 0, bw=1)], [common_fail, simple(rng, 1, fmt=EHT)], [random_ppdu(rng, 2)]]
     segment.add(interleave(streams))

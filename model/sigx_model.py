@@ -236,12 +236,27 @@ def field(bits, start, width):
 
 # ru allocation
 
+# small multiple RUs: size code, MRU number less one and the 26-tone positions taken
+SMALL_MRUS = {
+    'a': (8, 0, 3),
+    'b': (8, 1, 3),
+    'c': (8, 2, 3),
+    'A': (9, 0, 5),
+    'B': (9, 1, 5),
+}
+
+
 def _walk(pattern, y=0, z=0):
     rus = []
     position = 0
     for token in pattern.split():
         if token == '-':
             position += 1
+            continue
+        if token in SMALL_MRUS:
+            size, number, width = SMALL_MRUS[token]
+            rus.append((size, number, 1))
+            position += width
             continue
         users = 1
         if token.endswith('y'):
@@ -292,7 +307,34 @@ EHT_PATTERNS = {
     23: '106 26 52 52',
     24: '52 52 - 52 52',
     25: '106 26 106',
+    32: '26 26 26 26 26 c 26',
+    33: '26 26 52 26 c 26',
+    34: '52 26 26 26 c 26',
+    35: '52 52 26 c 26',
+    36: '26 a 26 26 26 26 26',
+    37: '26 a 26 26 26 52',
+    38: '26 a 26 52 26 26',
+    39: '26 a 26 52 52',
+    40: '26 26 26 26 B',
+    41: '26 26 52 B',
+    42: '52 26 26 B',
+    43: '52 52 B',
+    44: 'A 26 26 26 26',
+    45: 'A 26 26 52',
+    46: 'A 52 26 26',
+    47: 'A 52 52',
+    48: 'A 106',
+    49: 'A c 26',
+    50: '106 B',
+    51: '26 a B',
+    52: '106 26 c 26',
+    53: '26 a 26 106',
+    54: '26 a 26 c 26',
+    55: '52 b 52 52',
 }
+
+# large multiple RUs: first code, size code; the MRU number follows in bits 4:3 (5:3 for 3x996+484)
+LARGE_MRUS = [(96, 10), (128, 11), (160, 14), (192, 15)]
 
 
 def he_rus(code):
@@ -321,8 +363,11 @@ def eht_rus(code):
         return _walk(EHT_PATTERNS[code])
     if 26 <= code <= 30:
         return []
-    if 64 <= code <= 103:
+    if 64 <= code <= 95:
         return [(3 + (code - 64) // 8, 0, (code & 7) + 1)]
+    if 96 <= code <= 255:
+        first, size = [entry for entry in LARGE_MRUS if entry[0] <= code][-1]
+        return [(size, (code - first) >> 3, (code & 7) + 1)]
     return None
 
 
@@ -342,6 +387,16 @@ def ru_index(size, position, n):
         return n // 4 + 1
     if size == 6:
         return n // 8 + 1
+    if size == 8:
+        return 3 * n + position + 1
+    if size == 9:
+        return 2 * n + position + 1
+    if size == 10:
+        return 4 * (n // 4) + position + 1
+    if size == 11:
+        return 4 * (n // 8) + position + 1
+    if size in (14, 15):
+        return position + 1
     return 1
 
 
