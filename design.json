@@ -30,6 +30,7 @@
     "rtl/sigx_parser.sv",
     "rtl/sigx_rumap_code.sv",
     "rtl/sigx_rumap_context.sv",
+    "rtl/sigx_rumap_mru.sv",
     "rtl/sigx_rumap_ru.sv",
     "rtl/sigx_rumap_slot.sv",
     "rtl/sigx_rumap.sv",

@@ -24,8 +24,8 @@ module sigx_rumap (
   output logic         ev_crc_common
 );
 
-  localparam logic [6:0] UNRESOLVED = 7'd127;
-  localparam logic [6:0] FIRST_FAILED = 7'd126;
+  localparam logic [7:0] UNRESOLVED = 8'd63;
+  localparam logic [7:0] FIRST_FAILED = 8'd62;
 
   logic             take;
   logic             advance;
@@ -34,8 +34,8 @@ module sigx_rumap (
   logic [1:0]       pf_kind;
   logic             context_write_low;
   logic             context_write_high;
-  logic [55:0]      context_read;
-  logic [55:0]      context_merged;
+  logic [63:0]      context_read;
+  logic [63:0]      context_merged;
   logic             s1_clk;
   logic             s2_clk;
   logic             s3_clk;
@@ -48,7 +48,7 @@ module sigx_rumap (
   logic             s1_pair;
   logic [21:0]      s1_user0;
   logic [21:0]      s1_user1;
-  logic [55:0]      s1_context;
+  logic [63:0]      s1_context;
 
   logic             format;
   logic [2:0]       bw;
@@ -84,7 +84,7 @@ module sigx_rumap (
   logic [6:0]       s2_user_index;
   logic [21:0]      s2_user_field;
   logic             s2_format;
-  logic [55:0]      s2_context;
+  logic [63:0]      s2_context;
   logic [3:0][4:0]  s2_count_even;
   logic [3:0][5:0]  s2_pair_count;
   logic             s2_center_low;
@@ -108,6 +108,7 @@ module sigx_rumap (
   logic [7:0]       selected_stored;
   logic [2:0]       selected_slot;
   logic [7:0]       selected_code;
+  logic             selected_mru;
   logic [4:0]       selected_offset;
   logic             beyond;
   logic             last_field;
@@ -118,6 +119,7 @@ module sigx_rumap (
   logic [6:0]       s3_user_index;
   logic [21:0]      s3_user_field;
   logic [7:0]       s3_code;
+  logic             s3_mru;
   logic [4:0]       s3_offset;
   logic [2:0]       s3_slot;
   logic             s3_is_center;
@@ -136,10 +138,15 @@ module sigx_rumap (
   logic [2:0]       record_bw;
   logic [3:0]       subchannel;
   logic [2:0]       table_size;
-  logic [3:0]       ru_position;
+  logic [3:0]       table_position;
   logic [2:0]       table_mimo_position;
   logic [2:0]       table_mimo_users;
-  logic [2:0]       ru_size;
+  logic [3:0]       mru_size;
+  logic [3:0]       mru_position;
+  logic [2:0]       mru_mimo_position;
+  logic [2:0]       mru_mimo_users;
+  logic [3:0]       ru_position;
+  logic [3:0]       ru_size;
   logic [7:0]       ru_base;
   logic [7:0]       ru_index;
   logic [2:0]       mimo_position;
@@ -149,10 +156,12 @@ module sigx_rumap (
   logic [104:0]     s4_record;
   logic [6:0]       s4_count;
 
-  function automatic logic [6:0] eht_stored(input logic [8:0] code);
-    if (code <= 9'd30 || (code >= 9'd64 && code <= 9'd103))
-      return code[6:0];
-    return UNRESOLVED;
+  // codes 31 and 56 to 63 are reserved, and 256 and up (2x996+484 and
+  // reserved) are not resolved
+  function automatic logic [7:0] eht_stored(input logic [8:0] code);
+    if (code[8] || code == 9'd31 || code[7:3] == 5'b00111)
+      return UNRESOLVED;
+    return code[7:0];
   endfunction
 
   // block intake
@@ -173,7 +182,7 @@ module sigx_rumap (
   end
 
   // HE keeps four 8-bit codes and the center bit in bit 32, and EHT keeps eight
-  // 7-bit codes, since every resolved EHT code is below 128; non-OFDMA keeps
+  // 8-bit codes, since every resolved EHT code is below 256; non-OFDMA keeps
   // its user count in bits 2:0
   // a first EHT common block that fails its CRC leaves its own reserved code
   // in slot 0, so the second block finds the map invalid and knows the failure
@@ -187,11 +196,11 @@ module sigx_rumap (
         context_merged[8*j +: 8] = pf_ru[9*j +: 8];
       context_merged[32] = pf_center;
     end else if (pf_kind == 2'd0) begin
-      context_merged[6:0] = pf_crc_ok ? eht_stored(pf_ru[8:0]) : FIRST_FAILED;
-      context_merged[13:7] = eht_stored(pf_ru[17:9]);
+      context_merged[7:0] = pf_crc_ok ? eht_stored(pf_ru[8:0]) : FIRST_FAILED;
+      context_merged[15:8] = eht_stored(pf_ru[17:9]);
     end else begin
       for (int j = 0; j < 6; j++)
-        context_merged[14 + 7*j +: 7] = eht_stored(pf_ru[9*j +: 9]);
+        context_merged[16 + 8*j +: 8] = eht_stored(pf_ru[9*j +: 9]);
     end
   end
 
@@ -257,7 +266,7 @@ module sigx_rumap (
     if (pf_kind == 2'd2)
       s1_context <= context_read;
     else if (pf_format && pf_kind == 2'd1)
-      s1_context <= {context_merged[55:14], context_read[13:0]};
+      s1_context <= {context_merged[63:16], context_read[15:0]};
     else
       s1_context <= context_merged;
   end
@@ -283,9 +292,7 @@ module sigx_rumap (
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       slot_used[i] = ofdma & (4'(i) < slot_limit);
-      if (format)
-        slot_stored[i] = {1'b0, s1_context[7*i +: 7]};
-      else if (i < 4)
+      if (format || i < 4)
         slot_stored[i] = s1_context[8*i +: 8];
       else
         slot_stored[i] = 8'd0;
@@ -309,7 +316,7 @@ module sigx_rumap (
   // block, and only when every common block passed its CRC
   assign common = (kind != 2'd2);
   assign first_of_two = format & (kind == 2'd0) & (bw >= 3'd3);
-  assign first_failed = format & (kind == 2'd1) & (s1_context[6:0] == FIRST_FAILED);
+  assign first_failed = format & (kind == 2'd1) & (s1_context[7:0] == FIRST_FAILED);
   assign common_end = common & ~first_of_two;
   assign unresolved = |slot_reserved;
   assign common_failed = common & (~s1_crc_ok | (unresolved & ~first_of_two & ~first_failed));
@@ -421,9 +428,7 @@ module sigx_rumap (
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      if (s2_format)
-        subfield_stored[i] = {1'b0, s2_context[7*i +: 7]};
-      else if (i < 4)
+      if (s2_format || i < 4)
         subfield_stored[i] = s2_context[8*i +: 8];
       else
         subfield_stored[i] = 8'd0;
@@ -444,7 +449,8 @@ module sigx_rumap (
   sigx_rumap_code u_code (
     .format (s2_format),
     .stored (selected_stored),
-    .code   (selected_code)
+    .code   (selected_code),
+    .mru    (selected_mru)
   );
 
   assign beyond = entry_reached[9];
@@ -456,6 +462,7 @@ module sigx_rumap (
     s3_user_index <= s2_user_index;
     s3_user_field <= s2_user_field;
     s3_code <= selected_code;
+    s3_mru <= selected_mru;
     s3_offset <= selected_offset;
     s3_slot <= selected_slot;
     s3_is_center <= entry_select[1] | entry_select[4];
@@ -477,37 +484,51 @@ module sigx_rumap (
     .code          (s3_code),
     .offset        (s3_offset),
     .size          (table_size),
-    .position      (ru_position),
+    .position      (table_position),
     .mimo_position (table_mimo_position),
     .mimo_users    (table_mimo_users)
+  );
+
+  sigx_rumap_mru u_mru (
+    .code          (s3_code),
+    .offset        (s3_offset[2:0]),
+    .size          (mru_size),
+    .position      (mru_position),
+    .mimo_position (mru_mimo_position),
+    .mimo_users    (mru_mimo_users)
   );
 
   assign record_bw = s3_header[7:5];
   assign subchannel = {s3_slot, s3_header[0]};
 
   always_comb begin
-    ru_size = table_size;
-    mimo_position = table_mimo_position;
-    mimo_users = table_mimo_users;
-    case (table_size)
-      3'd0:    ru_base = 8'(37 * subchannel[3:2]) + 8'(9 * subchannel[1:0]) + 8'(subchannel[1]) + 8'd1;
-      3'd1:    ru_base = {2'b00, subchannel, 2'b00} + 8'd1;
-      3'd2:    ru_base = {3'b000, subchannel, 1'b0} + 8'd1;
-      3'd3:    ru_base = 8'(subchannel) + 8'd1;
-      3'd4:    ru_base = 8'(subchannel[3:1]) + 8'd1;
-      3'd5:    ru_base = 8'(subchannel[3:2]) + 8'd1;
-      3'd6:    ru_base = 8'(subchannel[3]) + 8'd1;
+    ru_size = s3_mru ? mru_size : {1'b0, table_size};
+    ru_position = s3_mru ? mru_position : table_position;
+    mimo_position = s3_mru ? mru_mimo_position : table_mimo_position;
+    mimo_users = s3_mru ? mru_mimo_users : table_mimo_users;
+    case (ru_size)
+      4'd0:    ru_base = 8'(37 * subchannel[3:2]) + 8'(9 * subchannel[1:0]) + 8'(subchannel[1]) + 8'd1;
+      4'd1:    ru_base = {2'b00, subchannel, 2'b00} + 8'd1;
+      4'd2:    ru_base = {3'b000, subchannel, 1'b0} + 8'd1;
+      4'd3:    ru_base = 8'(subchannel) + 8'd1;
+      4'd4:    ru_base = 8'(subchannel[3:1]) + 8'd1;
+      4'd5:    ru_base = 8'(subchannel[3:2]) + 8'd1;
+      4'd6:    ru_base = 8'(subchannel[3]) + 8'd1;
+      4'd8:    ru_base = {3'b000, subchannel, 1'b0} + 8'(subchannel) + 8'd1;
+      4'd9:    ru_base = {3'b000, subchannel, 1'b0} + 8'd1;
+      4'd10:   ru_base = {4'b0000, subchannel[3:2], 2'b00} + 8'd1;
+      4'd11:   ru_base = {5'b00000, subchannel[3], 2'b00} + 8'd1;
       default: ru_base = 8'd1;
     endcase
     ru_index = ru_base + 8'(ru_position);
     if (s3_is_center) begin
-      ru_size = 3'd0;
+      ru_size = 4'd0;
       ru_index = s3_upper_center ? 8'd56 : 8'd19;
       mimo_position = 3'd0;
       mimo_users = 3'd0;
     end
     if (s3_full) begin
-      ru_size = record_bw + 3'd3;
+      ru_size = 4'(record_bw) + 4'd3;
       ru_index = 8'd1;
       mimo_position = s3_full_offset + s3_user_index[2:0];
       mimo_users = s3_full_users;
@@ -516,7 +537,7 @@ module sigx_rumap (
 
   // record bits 127:23; a lost-common record carries only the header
   always_comb begin
-    record = {s3_header, 1'b0, s3_crc_ok, s3_user_index, 1'b0, ru_size, ru_index, mimo_position, (mimo_users != 3'd0), mimo_users, s3_user_field[10:0], s3_user_field};
+    record = {s3_header, 1'b0, s3_crc_ok, s3_user_index, ru_size, ru_index, mimo_position, (mimo_users != 3'd0), mimo_users, s3_user_field[10:0], s3_user_field};
     if (s3_lost)
       record = {s3_header, 1'b1, 60'd0};
   end

@@ -4,14 +4,14 @@ module sigx_rumap_context (
   input  logic [5:0]  queue,
   input  logic        write_low,
   input  logic        write_high,
-  input  logic [55:0] write_data,
-  output logic [55:0] read_data
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
 );
 
   logic [63:0] select;
   wire  [63:0] low_clk;
   wire  [63:0] high_clk;
-  wire  [55:0] entries [64];
+  wire  [63:0] entries [64];
 
   always_comb begin
     for (int q = 0; q < 64; q++)
@@ -19,10 +19,10 @@ module sigx_rumap_context (
   end
 
   // two gated clocks per queue, so the array needs no hold multiplexers and
-  // the second EHT common block writes bits 55:14 without reading bits 13:0
+  // the second EHT common block writes bits 63:16 without reading bits 15:0
   for (genvar q = 0; q < 64; q++) begin : g_entry
-    logic [13:0] low;
-    logic [55:14] high;
+    logic [15:0] low;
+    logic [63:16] high;
 
     sigx_clock_gate u_low_gate (
       .clk         (clk),
@@ -39,10 +39,10 @@ module sigx_rumap_context (
     );
 
     always_ff @(posedge low_clk[q])
-      low <= write_data[13:0];
+      low <= write_data[15:0];
 
     always_ff @(posedge high_clk[q])
-      high <= write_data[55:14];
+      high <= write_data[63:16];
 
     assign entries[q] = {high, low};
   end
@@ -52,7 +52,7 @@ module sigx_rumap_context (
   always_comb begin
     read_data = '0;
     for (int q = 0; q < 64; q++)
-      read_data = read_data | (entries[q] & {56{select[q]}});
+      read_data = read_data | (entries[q] & {64{select[q]}});
   end
 
 endmodule

@@ -238,7 +238,7 @@ module sigx_rumap_ru (
           mimo_users = code[2:0];
         end
       end
-      8'b110?_????, 8'b1110_0???: begin
+      8'b110?_????: begin
         size = 3'd3 + code[5:3];
         mimo_position = offset[2:0];
         mimo_users = y;

@@ -41,29 +41,54 @@ module sigx_rumap_slot (
     endcase
   end
 
-  // EHT-SIG codes, stored in seven bits
+  // EHT-SIG codes, stored in eight bits
   always_comb begin
     eht_count = '0;
     eht_reserved = 1'b0;
-    casez (stored[6:0])
-      7'b000_????: eht_count = small_count;
-      7'b001_0000: eht_count = 5'd6;
-      7'b001_0001: eht_count = 5'd5;
-      7'b001_0010: eht_count = 5'd5;
-      7'b001_0011: eht_count = 5'd4;
-      7'b001_0100: eht_count = 5'd6;
-      7'b001_0101: eht_count = 5'd5;
-      7'b001_0110: eht_count = 5'd5;
-      7'b001_0111: eht_count = 5'd4;
-      7'b001_1000: eht_count = 5'd4;
-      7'b001_1001: eht_count = 5'd3;
-      7'b001_1010: eht_count = 5'd0;
-      7'b001_1011: eht_count = 5'd0;
-      7'b001_110?: eht_count = 5'd0;
-      7'b001_1110: eht_count = 5'd0;
-      7'b10?_????: eht_count = 5'd1 + 5'(y);
-      7'b110_0???: eht_count = 5'd1 + 5'(y);
-      default:     eht_reserved = 1'b1;
+    casez (stored)
+      8'b0000_????: eht_count = small_count;
+      8'd16:        eht_count = 5'd6;
+      8'd17:        eht_count = 5'd5;
+      8'd18:        eht_count = 5'd5;
+      8'd19:        eht_count = 5'd4;
+      8'd20:        eht_count = 5'd6;
+      8'd21:        eht_count = 5'd5;
+      8'd22:        eht_count = 5'd5;
+      8'd23:        eht_count = 5'd4;
+      8'd24:        eht_count = 5'd4;
+      8'd25:        eht_count = 5'd3;
+      8'd26:        eht_count = 5'd0;
+      8'd27:        eht_count = 5'd0;
+      8'd28:        eht_count = 5'd0;
+      8'd29:        eht_count = 5'd0;
+      8'd30:        eht_count = 5'd0;
+      8'd32:        eht_count = 5'd7;
+      8'd33:        eht_count = 5'd6;
+      8'd34:        eht_count = 5'd6;
+      8'd35:        eht_count = 5'd5;
+      8'd36:        eht_count = 5'd7;
+      8'd37:        eht_count = 5'd6;
+      8'd38:        eht_count = 5'd6;
+      8'd39:        eht_count = 5'd5;
+      8'd40:        eht_count = 5'd5;
+      8'd41:        eht_count = 5'd4;
+      8'd42:        eht_count = 5'd4;
+      8'd43:        eht_count = 5'd3;
+      8'd44:        eht_count = 5'd5;
+      8'd45:        eht_count = 5'd4;
+      8'd46:        eht_count = 5'd4;
+      8'd47:        eht_count = 5'd3;
+      8'd48:        eht_count = 5'd2;
+      8'd49:        eht_count = 5'd3;
+      8'd50:        eht_count = 5'd2;
+      8'd51:        eht_count = 5'd3;
+      8'd52:        eht_count = 5'd4;
+      8'd53:        eht_count = 5'd4;
+      8'd54:        eht_count = 5'd5;
+      8'd55:        eht_count = 5'd4;
+      8'b01??_????: eht_count = 5'd1 + 5'(y);
+      8'b1???_????: eht_count = 5'd1 + 5'(y);
+      default:      eht_reserved = 1'b1;
     endcase
   end
 
