@@ -332,7 +332,9 @@ The EHT U-SIG overflow of an OFDMA common field is Spatial Reuse (4), GI+LTF Siz
 RU allocation
 -------------
 
-A content channel's RU allocation subfields are numbered from 0 in the order in which they are sent (for EHT, those of common block 1 first). Subfield i describes the 20 MHz subchannel n = 2 i + (c mod 2) of the PPDU bandwidth, counted from the lowest, where c is the content channel. At 20 MHz the single subfield describes subchannel 0. Each subfield gives the RUs of its subchannel (or the larger RU that contains it) and how many user fields of this content channel each RU has. The content channel's user fields follow the frequency order of their RUs: subfield by subfield, and within a subfield RU by RU.
+A content channel's RU allocation subfields are numbered from 0 in the order in which they are sent (for EHT, those of common block 1 first). Subfield i describes the 20 MHz subchannel n = 2 i + (c mod 2) of the PPDU bandwidth, counted from the lowest, where c is the content channel. At 20 MHz the single subfield describes subchannel 0. Each subfield gives the RUs of its subchannel (or the larger RU that contains it) and how many user fields of this content channel each RU has. The content channel's user fields follow the frequency order of their RUs: subfield by subfield, and within a subfield RU by RU. A multiple RU (MRU) counts as one RU, placed at its lowest part.
+
+The EHT subfields of one content channel cover the whole PPDU bandwidth, every other 20 MHz subchannel of it (1, 1, 2, 4 and 8 subfields at 20 to 320 MHz), and at 160 and 320 MHz the content channels of each 80 MHz subblock carry their own set. The block takes the user fields of every subfield of the content channel as its own, wherever the subchannel lies, so the bench gives subchannels of other subblocks codes without user fields (26 to 30).
 
 HE subfields (8 bits)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -395,7 +397,7 @@ At 80 and 160 MHz the common field's center 26-tone RU bit adds the center 26-to
 EHT subfields (9 bits)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From IEEE Std 802.11be-2024, Table 36-34. RUs of 106 tones or less give one user field each, since EHT has no MU-MIMO below 242 tones.
+Codes 0 to 30 and 64 to 95 are those of IEEE Std 802.11be-2024, Table 36-34 (EHT-SIG RU Allocation subfield). The multiple-RU codes (32 to 55 and 96 to 303) were taken from the EHT allocation table of a public decoder, the MATLAB WLAN Toolbox, which gives the layout of IEEE P802.11be D1.5, Table 36-34. The published table was not read for them. RUs and MRUs of 106+26 tones or less give one user field each, since EHT has no MU-MIMO below 242 tones.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +428,9 @@ From IEEE Std 802.11be-2024, Table 36-34. RUs of 106 tones or less give one user
    * - 25
      - 106 26 106
    * - 26 to 30
-     - no user field in this content channel (unassigned or punctured 242-tone RU, or a 242, 484 or larger RU whose user fields are elsewhere)
+     - no user field in this content channel (unassigned or punctured 242-tone RU, or a 242-tone or larger RU or MRU whose user fields are elsewhere)
+   * - 32 to 55
+     - small MRUs, in the table below
    * - 64 to 71 (001000 yyy)
      - 242(y)
    * - 72 to 79 (001001 yyy)
@@ -435,12 +439,79 @@ From IEEE Std 802.11be-2024, Table 36-34. RUs of 106 tones or less give one user
      - 996(y)
    * - 88 to 95 (001011 yyy)
      - 2x996(y)
-   * - 96 to 103 (001100 yyy)
-     - 4x996(y)
-   * - 31 to 63, 104 to 511
-     - multiple RUs and reserved codes: not resolved by this block
+   * - 96 to 127 (0011 kk yyy)
+     - 484+242-tone MRU k + 1 (y)
+   * - 128 to 159 (0100 kk yyy)
+     - 996+484-tone MRU k + 1 (y)
+   * - 160 to 191 (0101 kk yyy)
+     - 3x996-tone MRU k + 1 (y)
+   * - 192 to 255 (011 kkk yyy)
+     - 3x996+484-tone MRU k + 1 (y)
+   * - 256 to 303
+     - 2x996+484-tone MRU: not resolved by this block
+   * - 31, 56 to 63, 304 to 511
+     - reserved
 
-A subfield whose code is reserved, or not resolved, makes the content channel's RU map invalid. It is handled as a common field that fails its CRC, and the block counts it in ``CRC_FAIL_COMMON``. This leaves out the multiple-RU (MRU) codes of EHT OFDMA.
+In the small-MRU codes, 52+26(k) and 106+26(k) stand for MRU k of the subchannel. A 20 MHz subchannel has three 52+26-tone MRUs, on 26-tone positions 1 to 3 (MRU 1), 2 to 4 (MRU 2) and 5 to 7 (MRU 3), and two 106+26-tone MRUs, on positions 0 to 4 (MRU 1) and 4 to 8 (MRU 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - code
+     - RUs of the subchannel, from the lowest
+   * - 32
+     - 26 26 26 26 26 52+26(3) 26
+   * - 33
+     - 26 26 52 26 52+26(3) 26
+   * - 34
+     - 52 26 26 26 52+26(3) 26
+   * - 35
+     - 52 52 26 52+26(3) 26
+   * - 36
+     - 26 52+26(1) 26 26 26 26 26
+   * - 37
+     - 26 52+26(1) 26 26 26 52
+   * - 38
+     - 26 52+26(1) 26 52 26 26
+   * - 39
+     - 26 52+26(1) 26 52 52
+   * - 40
+     - 26 26 26 26 106+26(2)
+   * - 41
+     - 26 26 52 106+26(2)
+   * - 42
+     - 52 26 26 106+26(2)
+   * - 43
+     - 52 52 106+26(2)
+   * - 44
+     - 106+26(1) 26 26 26 26
+   * - 45
+     - 106+26(1) 26 26 52
+   * - 46
+     - 106+26(1) 52 26 26
+   * - 47
+     - 106+26(1) 52 52
+   * - 48
+     - 106+26(1) 106
+   * - 49
+     - 106+26(1) 52+26(3) 26
+   * - 50
+     - 106 106+26(2)
+   * - 51
+     - 26 52+26(1) 106+26(2)
+   * - 52
+     - 106 26 52+26(3) 26
+   * - 53
+     - 26 52+26(1) 26 106
+   * - 54
+     - 26 52+26(1) 26 52+26(3) 26
+   * - 55
+     - 52 52+26(2) 52 52
+
+A subfield whose code is reserved, or not resolved, makes the content channel's RU map invalid. It is handled as a common field that fails its CRC, and the block counts it in ``CRC_FAIL_COMMON``. The 2x996+484-tone MRU codes are left out because each names one of six MRU shapes, which lies in either the lower or the upper three 80 MHz subblocks of the 320 MHz PPDU (MRU 1 to 6 or 7 to 12), and a subfield alone does not say which. The block does not check a code against the bandwidth.
+
+The decoder's table has no OFDMA code for a 4x996-tone RU, and its codes 96 to 103 are the first 484+242-tone MRU. It gives the 996+484+242-tone MRU only for punctured non-OFDMA PPDUs, which have no RU allocation subfields. The block reports every non-OFDMA PPDU as the full-bandwidth modes below, whatever its puncturing.
 
 RU size codes and RU numbers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -476,8 +547,28 @@ RU size codes and RU numbers
    * - 7
      - 4x996-tone
      - 1
+   * - 8
+     - 52+26-tone MRU
+     - MRU k (1 to 3) of the subchannel: 3 n + k
+   * - 9
+     - 106+26-tone MRU
+     - MRU k (1 or 2) of the subchannel: 2 n + k
+   * - 10
+     - 484+242-tone MRU
+     - MRU k (1 to 4) of the code: 4 g + k
+   * - 11
+     - 996+484-tone MRU
+     - MRU k (1 to 4) of the code: 4 floor(n / 8) + k
+   * - 14
+     - 3x996-tone MRU
+     - MRU k (1 to 4) of the code: k
+   * - 15
+     - 3x996+484-tone MRU
+     - MRU k (1 to 8) of the code: k
 
-These are the RU indices of IEEE Std 802.11ax-2021, 27.3.2.2, extended to 320 MHz as in IEEE Std 802.11be-2024, 36.3.2.2, with the 26-tone indices counted over every 80 MHz segment.
+These are the RU indices of IEEE Std 802.11ax-2021, 27.3.2.2, extended to 320 MHz as in IEEE Std 802.11be-2024, 36.3.2.2, with the 26-tone indices counted over every 80 MHz segment. Size codes 12 (996+484+242) and 13 (2x996+484) are kept for those MRUs and never occur in a record.
+
+MRU indices are counted over the PPDU bandwidth from the lowest frequency, like the RU indices. The number k of a large MRU gives the part that it leaves out: the k-th 242-tone RU of its 80 MHz segment (484+242), the k-th 484-tone RU of its 160 MHz segment (996+484), the k-th 996-tone RU (3x996) or the k-th 484-tone RU (3x996+484) of the 320 MHz PPDU. This follows the decoder named above. The numbering of the small MRUs, three 52+26 and two 106+26 per 20 MHz subchannel in frequency order, is the block's own extension of the decoder's numbers within a subchannel and was not checked against the MRU index tables of the standard.
 
 Full-bandwidth modes
 ~~~~~~~~~~~~~~~~~~~~
@@ -487,4 +578,4 @@ Under HE SIG-B compression, EHT SU and EHT non-OFDMA MU-MIMO, every user field i
 OFDMA records
 ~~~~~~~~~~~~~
 
-An RU with y + 1 user fields in this content channel gives them MU-MIMO positions 0 to y, in order. RU users is y, and MU-MIMO is y > 0. Every other RU gives position 0, RU users 0 and MU-MIMO 0.
+An RU or MRU with y + 1 user fields in this content channel gives them MU-MIMO positions 0 to y, in order. RU users is y, and MU-MIMO is y > 0. Every other RU gives position 0, RU users 0 and MU-MIMO 0.

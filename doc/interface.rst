@@ -335,13 +335,13 @@ Every user field of every PPDU gives one record. A content channel whose common 
      - position of the user field in its content channel, from 0
    * - 74:71
      - RU size
-     - :doc:`formats`, RU size codes
+     - :doc:`formats`, RU size codes (0 to 7 RUs, 8 and up multiple RUs)
    * - 70:63
      - RU index
-     - RU index within the PPDU bandwidth, from 1, numbered as in :doc:`formats`
+     - RU or MRU index within the PPDU bandwidth, from 1, numbered as in :doc:`formats`
    * - 62:60
      - MU-MIMO position
-     - position of the user among the user fields of its RU
+     - position of the user among the user fields of its RU or MRU
    * - 59
      - MU-MIMO
      - the RU has more than one user field

@@ -243,7 +243,7 @@ Parser to RU map builder
 RU map builder
 --------------
 
-``sigx_rumap`` holds one context per queue: the RU allocation subfields of the current PPDU, its center bit, the user-field count and whether the map is valid. It returns each content channel's count to the buffer, once per PPDU, after the last common block (for kind 3 blocks too, and never for HE compressed or EHT SU, whose counts the buffer takes from the header and the mode).
+``sigx_rumap`` holds one context per queue: the RU allocation subfields of the current PPDU, its center bit, the user-field count and whether the map is valid. A context is 64 bits. HE keeps four 8-bit subfields and the center bit, and EHT keeps eight subfields of 8 bits, with every code that is not resolved (31, 56 to 63, 256 and up) stored as one marker. The RU of a user field comes from two case tables, one for single RUs with EHT codes mapped into the HE code space, and one for the EHT multiple RUs. It returns each content channel's count to the buffer, once per PPDU, after the last common block (for kind 3 blocks too, and never for HE compressed or EHT SU, whose counts the buffer takes from the header and the mode).
 
 .. list-table::
    :header-rows: 1

@@ -70,7 +70,7 @@ Each is listed in [signoff/pending](signoff/pending) or below.
 - The 883 clock gates get a tree of their own, clocked up to 335 ps before the registers that drive their enables; the enable pins hold the worst setup paths before repair (-251 ps in run 7, -291 ps in run 8).
 - The design is more than three times its planned size: the soft-bit buffer keeps its 64 queue states and 128 slot lists in flip-flops (75,280 synthesized cells against a plan of 4,000), each decoder maps to about 18,000 cells against 7,500 and the combiner to 17,100 against 4,500. The locked limits plan 100,000 cells where the requirements plan about 50,000.
 - After SLVT recovery and repair many paths sit near zero slack at placement, which leaves little for the tree and the routed wires.
-- EHT multiple-RU (MRU) allocation codes are not resolved: a content channel that uses one is reported as a lost common field (doc/formats.rst, EHT subfields).
+- EHT 2x996+484-tone MRU codes (256 to 303) are not resolved, since one subfield does not say which three 80 MHz subblocks the MRU spans: a content channel that uses one is reported as a lost common field. The other MRU codes are resolved from a public decoder's table, which gives a draft's layout; the published table was not checked (doc/formats.rst, EHT subfields).
 - Three mutants survive over all modules and three in control; two of them (a configuration flop's reset reloaded before use, the record queue's chip enable) change nothing at the ports.
 
 ## Layout of the repository
