@@ -104,8 +104,8 @@ module sigx_rumap (
   logic [9:0]       entry_reached;
   logic [9:0]       entry_select;
   logic [7:0]       slot_select;
-  logic [7:0][7:0]  subfield_stored;
-  logic [7:0]       selected_stored;
+  wire  [7:0]       slot_code [8];
+  wire  [7:0]       slot_mru;
   logic [2:0]       selected_slot;
   logic [7:0]       selected_code;
   logic             selected_mru;
@@ -426,32 +426,31 @@ module sigx_rumap (
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      if (s2_format || i < 4)
-        subfield_stored[i] = s2_context[8*i +: 8];
-      else
-        subfield_stored[i] = 8'd0;
-    end
+  // every subfield's code is mapped beside the running counts, which keeps
+  // the code table off the selection path
+  for (genvar slot = 0; slot < 8; slot++) begin : g_code
+    localparam logic EHT_ONLY = (slot >= 4);
+
+    sigx_rumap_code u_code (
+      .format (s2_format | EHT_ONLY),
+      .stored (s2_context[8*slot +: 8]),
+      .code   (slot_code[slot]),
+      .mru    (slot_mru[slot])
+    );
   end
 
   always_comb begin
-    selected_stored = '0;
+    selected_code = '0;
+    selected_mru = 1'b0;
     selected_slot = '0;
     for (int i = 0; i < 8; i++) begin
       if (slot_select[i]) begin
-        selected_stored = selected_stored | subfield_stored[i];
+        selected_code = selected_code | slot_code[i];
+        selected_mru = selected_mru | slot_mru[i];
         selected_slot = selected_slot | 3'(i);
       end
     end
   end
-
-  sigx_rumap_code u_code (
-    .format (s2_format),
-    .stored (selected_stored),
-    .code   (selected_code),
-    .mru    (selected_mru)
-  );
 
   assign beyond = entry_reached[9];
   assign last_field = (entry_rest[9] == 8'hFF);
