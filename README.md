@@ -14,7 +14,7 @@ Not signed off. The trial-netlist milestone is closed, and so is the first full 
 
 The flow has changed since run 7 where its sign-off found faults: the clock-tree stage kept seven macro clock pins on another clock's tree, synthesis renamed state, 64 constant nets of 73 loads each, driven by inverters fed by tie cells, were left over the slew limit, since repair leaves nets behind ties alone, and the final stage's own timing did not read the extracted wires once a corner. Run 8, a rebuild with these fixes, has reached the router's first iteration (54,216 violations, 76 minutes on 12 threads). On its clock-tree database the equivalence, RTL and gate-level checks pass, where run 7's final database fails all three. A threshold-voltage ECO on the routed database, tried on run 7, takes setup from -35.3 ps to +0.4 ps. Run 8 has no final database or sign-off run ([runs/macro_clock_rebuild.rst](runs/macro_clock_rebuild.rst)).
 
-Synthesis is now flat, so that constants and unused outputs cross the units' boundaries before mapping. The netlist falls from 171,604 to 116,241 cells, and sign-off's size check passes on it. The outline again follows the synthesized area at 52% utilization (157.14 x 314.28 um). Run 9, on commit 1ad9958, is a rebuild from synthesis with these settings and is in progress ([runs/flat_synthesis.rst](runs/flat_synthesis.rst)).
+Synthesis is now flat, so that constants and unused outputs cross the units' boundaries before mapping. The netlist falls from 171,604 to 116,241 cells, and sign-off's size check passes on it. The outline again follows the synthesized area at 52% utilization (157.14 x 314.28 um). Run 9, on commit 1ad9958, is a rebuild from synthesis with these settings and is in progress ([runs/flat_synthesis.rst](runs/flat_synthesis.rst)). Its RTL is older than the RU map's multiple-RU codes, which landed while it ran, so its layout does not hold them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -73,9 +73,9 @@ Each is listed in [signoff/pending](signoff/pending) or below.
 - The 883 clock gates get a tree of their own, clocked up to 335 ps before the registers that drive their enables; the enable pins hold the worst setup paths before repair (-251 ps in run 7, -291 ps in run 8).
 - The design is more than twice its planned size after flat synthesis: the soft-bit buffer keeps its 64 queue states and 128 slot lists in 12,610 flip-flops (43,279 synthesized cells against a plan of 4,000), each decoder maps to about 11,300 cells against 7,500 and the combiner to 15,900 against 4,500 (run 9). The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes at 116,230 while the requirements' estimate is missed.
 - After SLVT recovery and repair many paths sit near zero slack at placement, which leaves little for the tree and the routed wires.
-- EHT multiple-RU (MRU) allocation codes are not resolved: a content channel that uses one is reported as a lost common field (doc/formats.rst, EHT subfields).
+- EHT 2x996+484-tone MRU codes (256 to 303) are not resolved, since one subfield does not say which three 80 MHz subblocks the MRU spans: a content channel that uses one is reported as a lost common field. The other MRU codes are resolved from a public decoder's table, which gives a draft's layout; the published table was not checked (doc/formats.rst, EHT subfields).
 - Three mutants survive over all modules and three in control (27 of 30 and 17 of 20 caught, `signoff run --only mutants` on commit 67ff76d). Every register is now read by AHB in the first cycle after each reset ends, and a held ingress after a complete block catches the fill engine's touch path. Of the survivors over both draws, five change nothing that a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), `pick_select` loaded every cycle (read only with `pick_valid`), and two in the block-length logic of common blocks (no input reaches them). The sixth, the early count refresh turned off, delays a record by 2 to 4 cycles where the latency table gives no rule.
-- The bench runs take 73 s together, against the 40 s that keeps gatesim and mutants quick.
+- The bench runs take 82 s together (73 s before the MRU cases), against the 40 s that keeps gatesim and mutants quick.
 - An HE 20 MHz PPDU at MCS 0 with one user over two symbols, with a pause of 45 to 47 cycles between them, gives a first record 92 to 94 cycles after the last beat, where the latency table gives 91 (a 44-cycle or a 48-cycle pause gives 91). The table or the RTL needs a decision; the latency cases use pauses of 300 to 600 cycles.
 
 ## Layout of the repository
