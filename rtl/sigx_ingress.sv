@@ -228,7 +228,9 @@ module sigx_ingress (
       ib_kind <= load_kind;
       ib_beat <= beat;
     end
-    if (header_beat || (payload_beat && load))
+    // a payload beat is loaded exactly in OPEN, since no beat is taken during a replay.
+    // written without load, so that the data enable does not wait on the header check
+    if (header_beat || (payload_beat && (state == OPEN)))
       ib_data <= ing_tdata;
   end
 
