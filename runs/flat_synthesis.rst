@@ -144,3 +144,58 @@ Cells per unit
 Logic is every cell but buffers, inverters, delay cells and ties. Run 8's column counts each kept module's cells. Run 9's column gives about 89,000 cells their unit by connectivity (``make cell-counts``).
 
 The soft-bit buffer still holds 12,610 flops for its 64 queue states and slot lists, and the combiner 2,335 for its deinterleave store. No synthesis setting removes state, so the units' own rework remains.
+
+Placement and clock tree
+------------------------
+
+Run 9 took commit 1ad9958 from synthesis through the clock tree on 8 threads. Global placement took 850 s, placement with repair 461 s, the tree 107 s and the repair after it 3,766 s (63 minutes, against 78 in run 8). The tie fold after global placement found nothing to fold: flat synthesis had already propagated the constants, and 292 ties are left after placement against 19,188 in run 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - run 8
+     - run 9
+   * - placed cells (ties)
+     - about 186,000
+     - 116,707 (292)
+   * - setup at placement, before and after repair
+     - -94.4 and +1.06 ps
+     - -143.7 and -0.00 ps
+   * - setup after the tree, before repair
+     - -290.8 ps
+     - -146.7 ps (a decoder's clock gate enable)
+   * - setup after repair at the tree
+     - -7.10 ps (TNS -12.7 ps)
+     - -56.6 ps (TNS -3.30 ns)
+   * - endpoints missing hold before repair
+     - 4,757
+     - 5,855 of 80,077 (4,147 scan inputs)
+   * - hold buffers
+     - not counted
+     - 7,906
+   * - hold after repair
+     - +9.39 ps
+     - -34.2 ps at one endpoint
+   * - area after the tree
+     - 34,771 um2, 60%
+     - 29,694 um2, 63%
+   * - macro clock pins on their own tree
+     - 12 of 12
+     - 12 of 12
+
+On the clock-tree database, ``signoff --only rtl,equiv,gatesim`` passes all three: equiv 6 of 6 items (493 s), rtl 7 of 7 (1,224 s, 5 of 80,442 compare points in ``u_parser`` rest on random cycles) and gatesim 24 of 24 (960 s). The gate-level bench ran from a checkout of commit 1ad9958.
+
+The setup misses after the tree are the ingress port paths. ``ing_tdata[1]`` reaches every bit of ``u_ingress.ib_data`` through the header check (the radio enable selected by the header's radio number), since the data register's enable was written as the output register's load, which waits on that check. The path holds 540 ps of logic and wire behind the 400 ps that the port budget leaves outside, and the ingress registers are clocked 68 ps ahead of the tree's mean arrival, which the budget counts from.
+
+.. code-block:: text
+
+   Startpoint: ing_tdata[1] (input port clocked by core_clk)
+   Endpoint: u_ingress.ib_data[14]$_DFFE_PP_
+     947.4  input external delay, from the tree's mean arrival
+    1486.9  data arrival time (12 cells, two wires of 60 to 70 ps)
+    1430.8  data required time (capture clock at 479.0 ps)
+     -56.1  slack (VIOLATED)
+
+A payload beat loads the data register exactly in the OPEN state, since no beat is taken during a replay, so the enable is now written without the load (commit 024b260, bench 12 of 12). Run 9 keeps the older RTL.
