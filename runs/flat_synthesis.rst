@@ -199,3 +199,13 @@ The setup misses after the tree are the ingress port paths. ``ing_tdata[1]`` rea
      -56.1  slack (VIOLATED)
 
 A payload beat loads the data register exactly in the OPEN state, since no beat is taken during a replay, so the enable is now written without the load (commit 024b260, bench 12 of 12). Run 9 keeps the older RTL.
+
+Global routing
+--------------
+
+Global routing (2,458 s, 5.1 GB) ended with no overflow on any layer (30.9% of the resources used, 1,378,429 um of wire). Setup on the global-route wires read -118.8 ps before repair (1,023 endpoints, the worst in the soft-bit buffer's dispatch) and -37.1 ps after it, with 64 endpoints left. Hold repair then inserted 326 cells and left every endpoint met (+10.0 ps). The placement estimate after repair shows no slew or capacitance miss, where run 8 showed 4,737. The worst setup paths are the 64 ingress data bits of the previous section, at -39.2 ps (TNS -1.68 ns) after hold repair.
+
+Run 10
+------
+
+Run 10 took commit 024b260, with the RU map's multiple-RU codes and the ingress enable rewritten, through placement on 4 threads. Its synthesized cells hold 17,708 um2 (864 um2 more than run 9, most of it in the RU map's wider contexts), which gives a die of 159.84 x 319.68 um. Setup at placement was -39.6 ps before repair and -4.8 ps after it, on a decoder's add-compare-select paths. The run was stopped in the repair after the tree, to give run 9's router the machine.

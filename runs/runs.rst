@@ -88,5 +88,23 @@ Every run of the flow that decided something, newest last. Slack is setup slack 
      - 0 (first attempt)
      - 54,216 after the first iteration
      - 34,771 um2 after the tree (60%), die 172.8 x 345.6 um
+   * - 9
+     - 1ad9958 (flat synthesis)
+     - rebuild from synthesis with flat synthesis and an outline from its area; global routing, detailed routing started
+     - -39.2 at global route after repair (-118.8 before), ingress port paths
+     - -1.68 at global route
+     - +10.0 ps at global route; -34.2 ps at one endpoint after the tree, with 7,906 hold buffers
+     - 0
+     - routing in progress
+     - 29,694 um2 after the tree (63%), die 157.14 x 314.28 um
+   * - 10
+     - 024b260 (multiple-RU codes, ingress enable)
+     - placement; stopped in the repair after the tree to free the machine for run 9's router
+     - -4.82 at placement after repair (-39.55 before)
+     - -0.015 at placement
+     - not reached
+     - not run
+     - not run
+     - 17,708 um2 of synthesized cells, die 159.84 x 319.68 um
 
-Slack of run 3 is after the clock tree, with propagated clocks and estimated wires; of run 4, after placement with ideal clocks; of runs 5 to 8, at global route with propagated clocks and global-route wires. Records: :doc:`trial_placement` (run 1), :doc:`buffer_rework` (run 2), :doc:`first_pass` (run 3), :doc:`placement_fixes` (run 4), :doc:`full_rebuild` (run 5), :doc:`first_route` (run 6), :doc:`first_signoff` (run 7), :doc:`macro_clock_rebuild` (run 7's whole sign-off and run 8).
+Slack of run 3 is after the clock tree, with propagated clocks and estimated wires; of runs 4 and 10, after placement with ideal clocks; of runs 5 to 9, at global route with propagated clocks and global-route wires. Records: :doc:`trial_placement` (run 1), :doc:`buffer_rework` (run 2), :doc:`first_pass` (run 3), :doc:`placement_fixes` (run 4), :doc:`full_rebuild` (run 5), :doc:`first_route` (run 6), :doc:`first_signoff` (run 7), :doc:`macro_clock_rebuild` (run 7's whole sign-off and run 8), :doc:`flat_synthesis` (runs 9 and 10).
