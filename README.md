@@ -14,7 +14,7 @@ Not signed off. The trial-netlist milestone is closed, and so is the first full 
 
 The flow has changed since run 7 where its sign-off found faults: the clock-tree stage kept seven macro clock pins on another clock's tree, synthesis renamed state, 64 constant nets of 73 loads each, driven by inverters fed by tie cells, were left over the slew limit, since repair leaves nets behind ties alone, and the final stage's own timing did not read the extracted wires once a corner. Run 8, a rebuild with these fixes, has reached the router's first iteration (54,216 violations, 76 minutes on 12 threads). On its clock-tree database the equivalence, RTL and gate-level checks pass, where run 7's final database fails all three. A threshold-voltage ECO on the routed database, tried on run 7, takes setup from -35.3 ps to +0.4 ps. Run 8 has no final database or sign-off run ([runs/macro_clock_rebuild.rst](runs/macro_clock_rebuild.rst)).
 
-Synthesis is now flat, so that constants and unused outputs cross the units' boundaries before mapping. The netlist falls from 171,604 to 116,241 cells, and sign-off's size check passes on it. The outline again follows the synthesized area at 52% utilization (157.14 x 314.28 um). Run 9, on commit 1ad9958, is a rebuild from synthesis with these settings and is in progress ([runs/flat_synthesis.rst](runs/flat_synthesis.rst)). Its RTL is older than the RU map's multiple-RU codes, which landed while it ran, so its layout does not hold them.
+Synthesis is now flat, so that constants and unused outputs cross the units' boundaries before mapping. The netlist falls from 171,604 to 116,241 cells, and sign-off's size check passes on it. The outline again follows the synthesized area at 52% utilization (157.14 x 314.28 um). Run 9, on commit 1ad9958, is a rebuild from synthesis with these settings. It has reached detailed routing: on its clock-tree database the equivalence, RTL and gate-level checks pass, and global routing ends with no overflow, setup at -39.2 ps on the 64 ingress data bits and hold met ([runs/flat_synthesis.rst](runs/flat_synthesis.rst)). Its RTL is older than the RU map's multiple-RU codes, which landed while it ran, so its layout does not hold them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,6 +46,8 @@ Synthesis is now flat, so that constants and unused outputs cross the units' bou
 | slew at SS | at most 0.32 ns | 4,773 pins over, worst 1.115 ns (run 7); 4,737 on the placement estimate at global route (run 8, placed before the tie fix) | run 7, `signoff run`; run 8, `flow/global_route.tcl` |
 | clock slew at TT | at most 60 ps | 34 of 26,611 clock pins over, worst 87.89 ps | run 7, `signoff run` |
 | setup after the threshold-voltage ECO | not negative | +0.38 ps (from -35.30 ps), hold unchanged at -9.56 ps, in the flow's timing | trial on run 7's final database, `flow/eco_vt.tcl` |
+| setup and hold at global route, run 9 | not negative | setup -39.2 ps (TNS -1.68 ns) on the ingress data bits, hold +10.0 ps, no overflow, no slew or capacitance miss on the estimate | run 9 |
+| equivalence, RTL match and gate-level bench on the clock-tree netlist, run 9 | pass | equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24 | run 9, `signoff run --only rtl,equiv,gatesim` on `4_1_cts.odb` |
 | signal layers | M1 to M7 | M2 to M7 set for routing estimates | run 4 |
 
 Bench figures come from the commit that carries this README; run 3 is commit 56652f1, run 4 commit 6603e9f, run 5 commit e2ca0a0, run 6 commit 574eba7 (its detailed-route stage d30d19f), run 7 commit 6c5a0ca (its final stage 2009d64 and the commit after it; its whole sign-off run with the configuration of 7cafbed), and run 8 commit 7cafbed up to the tree repair ([runs/runs.rst](runs/runs.rst)). The decoder count is 3 (nine SRAMs): no decoder count brings the design near 50,000 cells, and three decoders sustain the rate.
