@@ -17,7 +17,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 # the platform sets its own list, so the full list goes on make's command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: check-withdrawn check-withdrawn-self-test kit synth floorplan pdn scan gpl stitch place cts route final gds flow views signoff ci-flow cell-counts check-floorplan test cases cases-check
+.PHONY: macro-table check-withdrawn check-withdrawn-self-test kit synth floorplan pdn scan gpl stitch place cts route final gds flow views signoff ci-flow cell-counts check-floorplan test cases cases-check
 
 kit: $(KIT)/.made
 
@@ -137,6 +137,11 @@ check-withdrawn: $(BUILD)/1_synth.v
 
 check-withdrawn-self-test: $(KIT)/.made
 	python3 scripts/check_withdrawn.py --expect-fail tests/cases/withdrawn_shape.v
+
+# macro places for the rebank note, from the final database unless MACRO_TABLE_DB says otherwise
+MACRO_TABLE_DB ?= $(BUILD)/6_final.odb
+macro-table: $(MACRO_TABLE_DB) scripts/macro_table.py
+	openroad -python -exit scripts/macro_table.py $(MACRO_TABLE_DB) doc/macro_placement.rst
 
 check-floorplan: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py $<
