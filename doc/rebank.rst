@@ -23,10 +23,16 @@ The four buffer macros form one band at mid-height in two back-to-back pairs. Th
      - east macro of each pair, pins facing the centre and the east channel
    * - decision memories
      - MY (west), R0 (east)
-     - at the die edge, two above the band and two below, pins facing their decoders
+     - at the die edge beside their decoders, west and east above the band and west below it (with four decoders, east below too), pins facing the core
    * - record queue
      - MY and R0
-     - a facing pair in the south-east, pins on a shared 8.6 um channel
+     - a facing pair in the south-east, below the east decision memory and near the record port on the east edge, pins on a shared 8.6 um channel
+
+The band sits at mid-height so that the broadcast bus reaches decoders above and below it over the same distance. Each decision memory stands beside its decoder's add-compare-select array, which writes one row of decisions every step. The record queue takes the corner nearest the ``rec_*`` pins, which the floorplan puts on the east edge below the band.
+
+The places below are those of run 9 (die 157.14 x 314.28 um). The macros are placed by ``flow/floorplan.tcl`` and stay fixed through every later stage.
+
+.. include:: macro_placement.rst
 
 Read latency
 ------------
