@@ -98,6 +98,10 @@ def assign_units(block):
     index = {name: number for number, name in enumerate(names)}
     classes = [cell_class(inst.getMaster()) for inst in instances]
     units = [unit_of_name(name) for name in names]
+
+    # only the prefixes of registers and macros are units: tree buffers carry a net's dotted name after their own
+    known = {unit for inst, unit, kind in zip(instances, units, classes) if unit and (kind in ("flop", "clock gate") or inst.getMaster().isBlock())}
+    units = [unit if unit in known else None for unit in units]
     sources = ["name" if unit else None for unit in units]
     if not any(units):
         fail(f"no instance of block {block.getName()} has a unit in its name")

@@ -2,9 +2,9 @@
 
 sigx is the HE-SIG-B and EHT-SIG user-field extractor of a Wi-Fi 7 OFDMA protocol analyzer. It takes the soft bits of eight radio front ends over AXI4-Stream, adds the duplicate copies of each content channel, deinterleaves and depunctures them, decodes each encoding block with a bank of Viterbi decoders, checks each block's CRC, maps every user field to its resource unit, MU-MIMO position and station ID, and sends one 128-bit record per user field. A 528-bit trace bus passes through it with two register stages. It is one flat block on ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![routed layout](runs/layout_route.png)
+![layout by unit](runs/layout_grt.png)
 
-Routed and filled layout of run 7 (172.8 x 345.6 um, commit 6c5a0ca): soft-bit buffer macros in blue, decision memories in green, record queue in purple, cell density in orange (filler and decap fill every gap), M8 and M9 power straps in grey. The placed layout of run 4 is [runs/layout_place.png](runs/layout_place.png).
+Run 9 after global routing (157.14 x 314.28 um, commit 1ad9958), cells coloured by unit with darker shades for denser bins: soft-bit buffer orange, decoders green, teal and olive (0, 1, 2), combiner red, RU map pink, retire brown, records lilac, registers slate, trace cyan, parser yellow, ingress crimson. Macros are solid: soft-bit buffer banks blue, decision memories green, record queue purple; M8 and M9 power straps grey. A cell without a unit in its name takes the unit of the cells it drives (`scripts/units.py`). Run 7's routed layout is [runs/layout_route.png](runs/layout_route.png) and run 4's placed layout [runs/layout_place.png](runs/layout_place.png).
 
 The specification is in [doc/](doc/specification.rst), with the port-level interface in [doc/interface.rst](doc/interface.rst).
 
