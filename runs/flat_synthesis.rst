@@ -209,3 +209,17 @@ Run 10
 ------
 
 Run 10 took commit 024b260, with the RU map's multiple-RU codes and the ingress enable rewritten, through placement on 4 threads. Its synthesized cells hold 17,708 um2 (864 um2 more than run 9, most of it in the RU map's wider contexts), which gives a die of 159.84 x 319.68 um. Setup at placement was -39.6 ps before repair and -4.8 ps after it, on a decoder's add-compare-select paths. The run was stopped in the repair after the tree, to give run 9's router the machine.
+
+Detailed routing
+----------------
+
+Run 9's router started on 11 threads with two iterations (``DRT_ITERATIONS = 1``) and no antenna rounds. Its first iteration reported 11,448 violations at 30% (16 minutes), 20,700 at 60%, 28,151 at 80% (72 minutes, 42 GB) and the same at 90% (86 minutes, 42.3 GB, with the swap file in use). It had not ended when this record was written, so run 9 has no routed database, final stage or GDS. A synthesis of the newer RTL, started by mistake in the same build folder at 18:24, ran for 14 minutes beside the router and replaced the synthesis to scan databases there; run 9's later databases were not touched.
+
+Run 10's repair after the tree, on 4 threads, took setup from -86.8 ps to -10.6 ps (a retire register), so the ingress paths no longer lead. Its hold repair was still running at this point.
+
+Open after this run
+-------------------
+
+- A route of the flat netlist to the end, then the final stage with the ECO, GDS, views and a whole sign-off run, now on run 10's RTL.
+- The router needs about 42 GB at 90% of its first iteration, which leaves no room on this machine for other work beside it.
+- The soft-bit buffer (43,279 cells), the decoders and the combiner are still over their planned budgets; no synthesis setting removes their state.

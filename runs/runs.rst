@@ -95,14 +95,14 @@ Every run of the flow that decided something, newest last. Slack is setup slack 
      - -1.68 at global route
      - +10.0 ps at global route; -34.2 ps at one endpoint after the tree, with 7,906 hold buffers
      - 0
-     - routing in progress
+     - 28,151 at 90% of the first iteration (not ended)
      - 29,694 um2 after the tree (63%), die 157.14 x 314.28 um
    * - 10
      - 024b260 (multiple-RU codes, ingress enable)
-     - placement; stopped in the repair after the tree to free the machine for run 9's router
-     - -4.82 at placement after repair (-39.55 before)
+     - repair after the tree (restarted after it was stopped to free the machine for run 9's router)
+     - -4.82 at placement after repair (-39.55 before); -10.6 after setup repair at the tree
      - -0.015 at placement
-     - not reached
+     - hold repair running
      - not run
      - not run
      - 17,708 um2 of synthesized cells, die 159.84 x 319.68 um

@@ -10,11 +10,11 @@ The specification is in [doc/](doc/specification.rst), with the port-level inter
 
 ## Status
 
-Not signed off. The trial-netlist milestone is closed, and so is the first full pass: run 7, a rebuild of the frozen RTL from an empty build folder, reaches a final database and GDS with every stage run once (scan, clock trees, global routing with setup and hold repair and no overflow, one detailed-route iteration, fill and stream-out), and a whole `signoff run` on it ran to the end. It fails in 12 checks (gatesim, size, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical) and passes 16; each miss stands in [signoff/pending](signoff/pending) with its figure and cause. The route is dirty (55,071 DRC violations after the router's first iteration).
+Not signed off. The trial-netlist milestone is closed, and so is the first full pass: run 7, a rebuild of the frozen RTL from an empty build folder, reaches a final database and GDS with every stage run once (scan, clock trees, global routing with setup and hold repair and no overflow, one detailed-route iteration, fill and stream-out), and a whole `signoff run` on it ran to the end. It fails in 12 checks (gatesim, size, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical) and passes 16 (size now passes on the flat netlist); each miss stands in [signoff/pending](signoff/pending) with its figure and cause. The route is dirty (55,071 DRC violations after the router's first iteration).
 
 The flow has changed since run 7 where its sign-off found faults: the clock-tree stage kept seven macro clock pins on another clock's tree, synthesis renamed state, 64 constant nets of 73 loads each, driven by inverters fed by tie cells, were left over the slew limit, since repair leaves nets behind ties alone, and the final stage's own timing did not read the extracted wires once a corner. Run 8, a rebuild with these fixes, has reached the router's first iteration (54,216 violations, 76 minutes on 12 threads). On its clock-tree database the equivalence, RTL and gate-level checks pass, where run 7's final database fails all three. A threshold-voltage ECO on the routed database, tried on run 7, takes setup from -35.3 ps to +0.4 ps. Run 8 has no final database or sign-off run ([runs/macro_clock_rebuild.rst](runs/macro_clock_rebuild.rst)).
 
-Synthesis is now flat, so that constants and unused outputs cross the units' boundaries before mapping. The netlist falls from 171,604 to 116,241 cells, and sign-off's size check passes on it. The outline again follows the synthesized area at 52% utilization (157.14 x 314.28 um). Run 9, on commit 1ad9958, is a rebuild from synthesis with these settings. It has reached detailed routing: on its clock-tree database the equivalence, RTL and gate-level checks pass, and global routing ends with no overflow, setup at -39.2 ps on the 64 ingress data bits and hold met ([runs/flat_synthesis.rst](runs/flat_synthesis.rst)). Its RTL is older than the RU map's multiple-RU codes, which landed while it ran, so its layout does not hold them.
+Synthesis is now flat, so that constants and unused outputs cross the units' boundaries before mapping. The netlist falls from 171,604 to 116,241 cells, and sign-off's size check passes on it. The outline again follows the synthesized area at 52% utilization (157.14 x 314.28 um). Run 9, on commit 1ad9958, is a rebuild from synthesis with these settings. It has reached detailed routing: on its clock-tree database the equivalence, RTL and gate-level checks pass, and global routing ends with no overflow, setup at -39.2 ps on the 64 ingress data bits and hold met ([runs/flat_synthesis.rst](runs/flat_synthesis.rst)). Its RTL is older than the RU map's multiple-RU codes, which landed while it ran, so its layout does not hold them. Its router's first iteration, on 11 threads, reported 28,151 violations at 90% after 86 minutes and 42 GB, and had not ended when this landing was made, so run 9 has no final database. Run 10 takes the current RTL (commit 024b260, with the multiple-RU codes and the ingress enable rewritten) through the same flow: placement at -4.8 ps after repair, all 12 macro clock pins on their own tree, and setup after the tree's repair at -10.6 ps on a retire register, with hold repair still running at this landing.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -58,17 +58,18 @@ The RTL was frozen at commit 6603e9f, and is open again for the size, the route 
 
 ### Closed
 
-Specification and review table, reference model and case generator, full RTL, self-checking testbench with twelve runs, coverage in CI, constraints for both modes and the flow's own SDC, the kit script, and the flow through placement with its CI gate and floorplan check (issue of the trial netlist). Scan stitching with lockup latches, the scan shift simulation and chain check, the SLVT and unknown-state checks, the clock tree with the macro clock pins on the register tree, the SDC read again after the tree, repair at both corners, and the clock report (`make clock-report`). Scan chains ordered by clock net inside each window, and hold repair in rounds with the HB delay cells, which closes hold after the tree and at global routing (run 6). Every stage to a final database and GDS, the hand-off views, the own checks on the final database (scan chains and shift, SLVT share, clock report) and a whole `signoff run` that ran to the end (run 7), with each miss listed (issue of the first full pass). The macro clock check with its self-test in CI.
+Specification and review table, reference model and case generator, full RTL, self-checking testbench with twelve runs, coverage in CI, constraints for both modes and the flow's own SDC, the kit script, and the flow through placement with its CI gate and floorplan check (issue of the trial netlist). Scan stitching with lockup latches, the scan shift simulation and chain check, the SLVT and unknown-state checks, the clock tree with the macro clock pins on the register tree, the SDC read again after the tree, repair at both corners, and the clock report (`make clock-report`). Scan chains ordered by clock net inside each window, and hold repair in rounds with the HB delay cells, which closes hold after the tree and at global routing (run 6). Every stage to a final database and GDS, the hand-off views, the own checks on the final database (scan chains and shift, SLVT share, clock report) and a whole `signoff run` that ran to the end (run 7), with each miss listed (issue of the first full pass). The macro clock check with its self-test in CI. Flat synthesis, which brings the netlist within sign-off's size check (116,230 cells in run 9), with cell counts and the layout picture by unit (`make cell-counts`, `scripts/layout_picture.py`). The EHT multiple-RU codes in the RU map, except 2x996+484. Every register read by AHB in the first cycle after each reset ends. The withdrawn-shape check with its self-test in CI, and the macro places of the rebank note written from the database (`make macro-table`).
 
 ### Open
 
 Each is listed in [signoff/pending](signoff/pending) or below.
 
 - Run 7's whole `signoff run` fails in size, equiv, rtl, gatesim, power, ir, lvs, routing, drc, electrical, clocks and slack, each with its figure and cause in [signoff/pending](signoff/pending). Lock, design, bench, structure, coverage, grid, crossings, placement, macros, parasitics, corners, mutants, exceptions, constrained, sdc and goals pass.
-- The next run needs a rebuild from global placement with the tie fix, then the final stage (with the ECO), GDS, views and a whole `signoff run`. That is about five hours on this machine, plus about three hours of sign-off, most of it the routing check on a dirty route.
+- Run 10 (the current RTL) goes on from its tree repair: global and detailed routing, the final stage with the ECO, GDS, views and a whole `signoff run`. Its stage databases are in the build folder and not in the repository; `make signoff` rebuilds them from a clean checkout.
 - Detailed routing is not converged: the router's first iteration takes about 90 minutes and 48 GB with a swap file, and leaves about 55,000 violations, mostly end-of-line keep-out and spacing on M2 and M3. A full route needs a machine with more memory or several hours with the swap file. No antenna repair was run on the routed database.
 - Hold on the routed wires: run 7 missed by 9.6 ps at FF on 9 endpoints. On the worst one the capture clock spends 92 ps in one leaf stage fed by a 39 fF net, where the other stages take 13 to 24 ps. The threshold-voltage ECO does not move it, and buffer insertion would need the router again.
-- The tie-fed inverters behind the slew misses (`flow/tie_inverters.tcl`, from global placement on) have not been through a route.
+- Flat synthesis leaves no inverter or buffer fed by a tie cell (`flow/tie_inverters.tcl` folded none in run 9), and the slew misses behind them have gone from the placement estimate. No route of the flat netlist has been extracted yet.
+- Run 9's ingress port paths missed setup by 39.2 ps at global route, since the data register's enable waited on the header check. The enable is rewritten in commit 024b260; run 10's repair after the tree reached -10.6 ps on other paths.
 - Clock slew on the routed wires: 34 clock pins over 60 ps at TT in run 7. The worst is on a leaf net whose buffer stands 40 to 50 um from its 13 sinks; the others were not examined.
 - The ECO's setup figure is the flow's timing on a trial; sign-off has not read an ECO'd database. Reading the SPEF back warns of one cloned clock gate whose name holds a slash, whose parasitics are then not read.
 - Hold depends on repair: before it, 5,798 (run 7) and 4,757 (run 8) endpoints miss hold after the tree, most of them scan inputs. The clock paths of neighbouring flops part just below the root buffer, and the 5% early and late derates alone then take about 30 ps at the fast corner ([runs/first_route.rst](runs/first_route.rst)).
