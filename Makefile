@@ -70,7 +70,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_2_stitch.odb flow/place.tcl flow/vt_recover.tcl
 
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_1_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/read_libs.tcl
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/scan_order.tcl flow/read_libs.tcl
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/hold_repair.tcl flow/vt_recover.tcl constraints/sigx_func.sdc constraints/sigx_flow.sdc
@@ -105,7 +105,7 @@ flow: $(BUILD)/6_final.gds
 # hand-off views: GDS, LEF abstract, netlist, SDC, and Liberty and SPEF at each corner, one session a corner
 views: build/views/sigx_fast.lib
 
-build/views/sigx_slow.lib: $(BUILD)/6_final.gds flow/views.tcl flow/read_libs.tcl constraints/sigx_func.sdc
+build/views/sigx_slow.lib: $(BUILD)/6_final.gds flow/views.tcl flow/read_libs.tcl constraints/sigx_func.sdc constraints/sigx_shift.sdc
 	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_slow.log
 
 build/views/sigx_fast.lib: build/views/sigx_slow.lib

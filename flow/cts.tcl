@@ -155,6 +155,8 @@ foreach entry $macro_clocks {
     incr count
 }
 
+source flow/scan_order.tcl
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
