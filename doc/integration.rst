@@ -31,6 +31,8 @@ Clocks and resets
 
 The three clocks are asynchronous to each other. No other clock relation is assumed.
 
+Each reset acts on its own domain alone (:doc:`interface`, Resets). A core reset clears every queue, decoder and record and holds ``ing_tready`` and ``rec_tvalid`` low, while the AHB registers keep their values. A fabric reset returns the registers to their reset values and leaves the core decoding with its last configuration until the next handshake. Neither reset touches the trace bus, which has no reset.
+
 Interface budgets
 -----------------
 
@@ -65,6 +67,36 @@ The block's port timing counts from the mean clock arrival at the registers of e
      - 30% of the period in func, 3.0 ns in shift
      - south edge
 
+Pins
+----
+
+Pins on the east and west edges are on M4 and pins on the north and south edges on M5, at least one track apart. The trace bus pins are spread evenly over the north and south edges in the same order. Signals use M1 to M7 inside the block, so the top level routes over it on no layer but to its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - edge
+     - ports
+     - place
+   * - west, M4
+     - ``ing_*``, ``core_rst_n``; ``core_clk``
+     - at the height of the soft-buffer macro band; ``core_clk`` at mid-height
+   * - east, M4
+     - ``rec_*``
+     - from the south edge of the core to the macro band
+   * - north, M5
+     - ``ahb_*``, ``fab_clk``; ``cap_clk``; ``trace_in_*``, ``trace_credit_out``
+     - AHB on the east 40% of the edge; ``cap_clk`` at mid-width; trace bits spread over the whole edge
+   * - south, M5
+     - ``trace_out_*``, ``trace_credit_in``; ``scan_*``
+     - trace bits below their north pins; scan pins between them
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on M9. The block's grid has rails on M1 and M2, straps on M5 and M6 at a 5.4 um pitch, narrow M7 straps at 10.8 um, and a power-only mesh of 1.6 um straps on M8 and M9 at a 21.6 um pitch, which the top level joins from above. The macros' M4 rails join M5 straps over them. The specification gives the block at most 3% static drop on each rail, and the top level's own drop adds to it, so the chip's budget must hold both. No drop figure has been measured on a final database yet.
+
 Trace bus
 ---------
 
@@ -73,4 +105,9 @@ The trace bus (512 data and 16 sideband bits north to south, 8 credit bits south
 Test
 ----
 
-In shift mode all three clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` high. The 32 chains enter on ``scan_in`` and leave on ``scan_out`` at the south edge. ``scan_mode`` holds the core's synchronized reset inactive.
+In shift mode all three clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` high. The 32 chains enter on ``scan_in`` and leave on ``scan_out`` at the south edge. ``scan_mode`` holds the core's synchronized reset inactive. Each chain holds 833 or 834 flops, and a chain changes clock domain only through a lockup latch (204 in all), in run 11's clock-tree database. Every flop's scan output is its inverted ``QN``, so a chain inverts at each flop. A chain starts and ends on ``core_clk`` flops.
+
+Views
+-----
+
+``make views`` writes, from the final database: the GDS, a LEF abstract, the netlist, Liberty and SPEF at the slow and fast corners (one session a corner, so that the fast view never takes the slow corner's delays), and the SDC of both modes (``sigx_func.sdc``, ``sigx_shift.sdc``). The SDC of the views has no driving cell on the inputs, since the top level adds its own.

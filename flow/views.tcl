@@ -9,22 +9,24 @@ file mkdir build/views
 
 # the views are written without the SDC's driving cell on the inputs: the timing model would otherwise
 # count that cell into every input arc, and the level above adds its own driver
-set sdc_in [open constraints/sigx_func.sdc]
-set sdc_text [read $sdc_in]
-close $sdc_in
-set kept {}
-foreach line [split $sdc_text "\n"] {
-    if {[string match "set_driving_cell *" $line]} {
-        continue
+foreach mode {func shift} {
+    set sdc_in [open constraints/sigx_$mode.sdc]
+    set sdc_text [read $sdc_in]
+    close $sdc_in
+    set kept {}
+    foreach line [split $sdc_text "\n"] {
+        if {[string match "set_driving_cell *" $line]} {
+            continue
+        }
+        lappend kept $line
     }
-    lappend kept $line
+    set sdc_out [open build/views/sigx_views_$mode.sdc w]
+    puts $sdc_out [join $kept "\n"]
+    close $sdc_out
 }
-set sdc_out [open build/views/sigx_views.sdc w]
-puts $sdc_out [join $kept "\n"]
-close $sdc_out
 
 set ::clock_tree_built 1
-read_sdc build/views/sigx_views.sdc
+read_sdc build/views/sigx_views_func.sdc
 read_spef -corner $corner build/flow/6_final_$corner.spef
 write_timing_model -scene $corner -library_name sigx_$corner -cell_name sigx build/views/sigx_$corner.lib
 
@@ -32,6 +34,7 @@ if {$corner eq "slow"} {
     write_abstract_lef build/views/sigx.lef
     write_verilog build/views/sigx.v
     write_sdc -no_timestamp build/views/sigx_func.sdc
+    file copy -force build/views/sigx_views_shift.sdc build/views/sigx_shift.sdc
     file copy -force build/flow/6_final.gds build/views/sigx.gds
 }
 file copy -force build/flow/6_final_$corner.spef build/views/sigx_$corner.spef
