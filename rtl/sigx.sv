@@ -189,6 +189,7 @@ module sigx #(
   sigx_combine u_combine (
     .clk          (core_clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .ib_valid     (ib_valid),
     .ib_ready     (ib_ready),
     .ib_kind      (ib_kind),

@@ -1,6 +1,7 @@
 module sigx_combine (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        ib_valid,
   output logic        ib_ready,
   input  logic [1:0]  ib_kind,
@@ -140,6 +141,7 @@ module sigx_combine (
   logic        chunk_load;
   logic        reading;
   logic        ring_shift;
+  logic        window_load;
   logic        pair_last;
   logic        shift_armed;
   logic [7:0]  read_remaining_next;
@@ -261,12 +263,14 @@ module sigx_combine (
   // ring of copy sums and the read-out window
   sigx_combine_ring u_ring (
     .clk           (clk),
+    .scan_en       (scan_en),
     .insert        (column_insert),
     .column        (column_data),
     .rows          (column_rows),
     .first         (column_first),
     .pair_previous (column_combine),
     .pair_last     (pair_last),
+    .load          (window_load),
     .shift         (ring_shift),
     .window        (window)
   );
@@ -297,6 +301,9 @@ module sigx_combine (
   // the ring controls drive every cell, so they come from flops and cb_ready
   // passes one gate only
   assign ring_shift = shift_armed && (!cb_valid || cb_ready);
+
+  // the window loads as reading starts
+  assign window_load = read_active && (read_delay == 2'd1);
 
   // the window moves on by 16 coded bits once a chunk has used up its start
 
@@ -434,6 +441,10 @@ module sigx_combine (
       assert (!packet_open);
     if (!rst && close)
       assert (!read_active);
+    if (!rst && column_insert)
+      assert (!window_load && !ring_shift);
+    if (!rst && pair_last)
+      assert (window_load);
   end
 
 endmodule
