@@ -128,7 +128,7 @@ Clocks
      - 10 ns
      - AHB-Lite slave and fabric registers
 
-The three clocks are asynchronous. Clock gates on ``core_clk`` take the place of hold multiplexers wherever a register array is written one entry at a time, since ASAP7 has no enable flip-flop: each decoder gates its own clock while idle, and its row and metric registers; the combiner gates each row of its copy-sum ring and its read window; the RU map builder gates each of its 64 contexts; the soft-bit buffer gates each entry of its queue states, count arrays and slot lists. Every gate's test enable is ``scan_en``. Setup uncertainty is 3% of each period (30, 38 and 120 ps) and hold uncertainty 8 ps.
+The three clocks are asynchronous. Clock gates on ``core_clk`` take the place of hold multiplexers wherever a register array is written one entry at a time, since ASAP7 has no enable flip-flop: each decoder gates its own clock while idle, and its row and metric registers; the combiner gates each row of its copy-sum ring, its read window and its header, column and output registers; the RU map builder gates each of its 64 contexts; the soft-bit buffer gates each entry of its queue states, count arrays and slot lists. Every gate's test enable is ``scan_en``. Setup uncertainty is 3% of each period (30, 38 and 120 ps) and hold uncertainty 8 ps.
 
 Resets
 ------

@@ -101,6 +101,10 @@ module sigx_combine (
     return (beat_number % 5'd3) != 5'd0;
   endfunction
 
+  logic        header_clk;
+  logic        column_clk;
+  logic        chunk_clk;
+  logic        output_header_clk;
   logic [63:0] header;
   shape_t      shape;
   logic [4:0]  column_index;
@@ -172,6 +176,7 @@ module sigx_combine (
   // column former and its register
   sigx_combine_column u_column (
     .clk       (clk),
+    .scan_en   (scan_en),
     .take      (take && payload_item),
     .beat_data (ib_data),
     .beat      (beat),
@@ -198,13 +203,18 @@ module sigx_combine (
       column_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (column_step) begin
-      column_data <= column_formed;
-      column_rows <= column_rows_formed;
-      column_first <= first_copy;
-      column_combine <= column_upper && (column_index != 5'd13) && header[LAST_COPY];
-    end
+  sigx_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (column_step),
+    .test_enable (scan_en),
+    .gclk        (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    column_data <= column_formed;
+    column_rows <= column_rows_formed;
+    column_first <= first_copy;
+    column_combine <= column_upper && (column_index != 5'd13) && header[LAST_COPY];
   end
 
   // copy sums
@@ -242,11 +252,16 @@ module sigx_combine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && header_item) begin
-      header <= ib_data;
-      shape <= shape_of(ib_data);
-    end
+  sigx_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (take && header_item),
+    .test_enable (scan_en),
+    .gclk        (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= ib_data;
+    shape <= shape_of(ib_data);
   end
 
   // column number within the copy, and the dual carrier half it falls in
@@ -372,16 +387,29 @@ module sigx_combine (
       cb_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (chunk_load) begin
-      cb_steps <= chunk_steps;
-      cb_count <= read_last ? read_remaining[3:0] : 4'd8;
-      cb_first <= read_first;
-      cb_last <= read_last;
-      if (read_first)
-        cb_hdr <= header;
-    end
+  sigx_clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (chunk_load),
+    .test_enable (scan_en),
+    .gclk        (chunk_clk)
+  );
+
+  sigx_clock_gate u_output_header_gate (
+    .clk         (clk),
+    .enable      (chunk_load && read_first),
+    .test_enable (scan_en),
+    .gclk        (output_header_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    cb_steps <= chunk_steps;
+    cb_count <= read_last ? read_remaining[3:0] : 4'd8;
+    cb_first <= read_first;
+    cb_last <= read_last;
   end
+
+  always_ff @(posedge output_header_clk)
+    cb_hdr <= header;
 
   // ib_ready is a register, so it is set for the item of the next cycle. A beat
   // is taken in its last column cycle, and only when that column surely finds

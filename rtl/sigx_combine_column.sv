@@ -1,5 +1,6 @@
 module sigx_combine_column (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        take,
   input  logic [63:0] beat_data,
   input  logic [4:0]  beat,
@@ -31,6 +32,7 @@ module sigx_combine_column (
   logic [3:0]  wide_column;
   logic [1:0]  wide_turn;
   logic [4:0]  row_count;
+  logic        previous_clk;
 
   // one column of one beat, where lanes 8 to 15 serve only 16-row columns and never shift
   always_comb begin
@@ -65,11 +67,16 @@ module sigx_combine_column (
   end
 
   // columns of 24 rows span beats, so the previous beat is kept
-  always_ff @(posedge clk) begin
-    if (take && (geometry == WIDE)) begin
-      for (int x = 0; x < 16; x++)
-        previous[x] <= beat_data[4*x +: 4];
-    end
+  sigx_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (take && (geometry == WIDE)),
+    .test_enable (scan_en),
+    .gclk        (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    for (int x = 0; x < 16; x++)
+      previous[x] <= beat_data[4*x +: 4];
   end
 
   // beats 3g, 3g + 1 and 3g + 2 give columns 2g (at 3g + 1) and 2g + 1
