@@ -66,6 +66,13 @@ The worst case is eight radios of back-to-back 320 MHz EHT MU PPDUs at EHT-SIG M
 
 A decoder is busy for the block length plus two row fetches of 5 cycles each, so a stream of 54-step user blocks gives 54 / 64 = 0.84 steps a cycle per decoder. Four decoders give about 3,400 steps per 1,000 cycles and three about 2,500, against the requirement of 1,700. With ``ing_tvalid`` held high the same traffic offers 104 steps per 28 cycles (3,700 per 1,000), so the decoders and not ingress, combiner or buffer writes set the sustained rate.
 
+Cell budgets
+------------
+
+The combiner holds the copy sum of one 20 MHz symbol at its largest, 24 rows by 13 columns of 6-bit sums (1,872 bits). Beside it are a read window of 32 sums (192 bits), the column register (122 bits), the previous beat for columns that span two beats (64), the header with its decoded shape (84) and the output register (167), about 2,530 flops in all. The ring rows move by one column on each insert behind a clock gate per row, so a ring cell has a single source and needs no logic. Taking one column a cycle needs 24 saturating adders, and the DCM halves 8 more, about 1,000 cells. On each shift the window takes 16 sums of the ring from one of 20 blocks, which costs about one cell per ring bit (1,900), while its lower half takes the upper half. The depuncturing selection (96 bits from up to eight positions), the column former (24 rows from a 64-bit beat for four geometries, with the 16-QAM and 64-QAM row permutations) and the control add about 2,200. With buffers and inverters at about 15% of the unit, the budget is about 9,100 cells. The first plan's 4,500 cannot hold the sum store with its adders and read port. Flat synthesis at commit eebe46f gives 9,956 cells (2,532 flops, 31 clock gates, 1,805 buffers and inverters), against 15,914 at commit b58a7bb, where every ring cell chose between holding, rotating, a 16-sum shift for reading and the DCM sum.
+
+The RU map builder keeps one context per queue. A context holds the RU allocation subfields of one content channel, eight 8-bit codes at EHT 320 MHz, or four codes and the center 26-tone bit for HE, so the 64 contexts take 4,096 bits and the four pipeline stages about 580 more. None of these fields belongs to a radio or a PPDU as a whole. The codes and the center bit differ between the content channels of one PPDU, the non-OFDMA user count shares the bits of subfield 0, and format, bandwidth and mode come with the metadata of every block. Two clock gates per context and four stage gates (132 in all) take the place of hold multiplexers. The read port is a 64-way and-or of 64 bits, about 4,100 cells, and the count decoders, code maps, running sums, RU and MRU tables and index arithmetic take about 2,000. With buffers at about 10%, the budget is about 12,100 cells. Flat synthesis at commit eebe46f gives 11,992 cells (4,676 flops, 132 clock gates, 1,342 buffers and inverters), so the unit keeps its design.
+
 Soft-bit buffer
 ---------------
 
