@@ -1,6 +1,7 @@
 module sigx_combine (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        ib_valid,
   output logic        ib_ready,
   input  logic [1:0]  ib_kind,
@@ -100,6 +101,10 @@ module sigx_combine (
     return (beat_number % 5'd3) != 5'd0;
   endfunction
 
+  logic        header_clk;
+  logic        column_clk;
+  logic        chunk_clk;
+  logic        output_header_clk;
   logic [63:0] header;
   shape_t      shape;
   logic [4:0]  column_index;
@@ -140,6 +145,7 @@ module sigx_combine (
   logic        chunk_load;
   logic        reading;
   logic        ring_shift;
+  logic        window_load;
   logic        pair_last;
   logic        shift_armed;
   logic [7:0]  read_remaining_next;
@@ -170,6 +176,7 @@ module sigx_combine (
   // column former and its register
   sigx_combine_column u_column (
     .clk       (clk),
+    .scan_en   (scan_en),
     .take      (take && payload_item),
     .beat_data (ib_data),
     .beat      (beat),
@@ -196,13 +203,18 @@ module sigx_combine (
       column_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (column_step) begin
-      column_data <= column_formed;
-      column_rows <= column_rows_formed;
-      column_first <= first_copy;
-      column_combine <= column_upper && (column_index != 5'd13) && header[LAST_COPY];
-    end
+  sigx_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (column_step),
+    .test_enable (scan_en),
+    .gclk        (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    column_data <= column_formed;
+    column_rows <= column_rows_formed;
+    column_first <= first_copy;
+    column_combine <= column_upper && (column_index != 5'd13) && header[LAST_COPY];
   end
 
   // copy sums
@@ -240,11 +252,16 @@ module sigx_combine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && header_item) begin
-      header <= ib_data;
-      shape <= shape_of(ib_data);
-    end
+  sigx_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (take && header_item),
+    .test_enable (scan_en),
+    .gclk        (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= ib_data;
+    shape <= shape_of(ib_data);
   end
 
   // column number within the copy, and the dual carrier half it falls in
@@ -261,12 +278,14 @@ module sigx_combine (
   // ring of copy sums and the read-out window
   sigx_combine_ring u_ring (
     .clk           (clk),
+    .scan_en       (scan_en),
     .insert        (column_insert),
     .column        (column_data),
     .rows          (column_rows),
     .first         (column_first),
     .pair_previous (column_combine),
     .pair_last     (pair_last),
+    .load          (window_load),
     .shift         (ring_shift),
     .window        (window)
   );
@@ -297,6 +316,9 @@ module sigx_combine (
   // the ring controls drive every cell, so they come from flops and cb_ready
   // passes one gate only
   assign ring_shift = shift_armed && (!cb_valid || cb_ready);
+
+  // the window loads as reading starts
+  assign window_load = read_active && (read_delay == 2'd1);
 
   // the window moves on by 16 coded bits once a chunk has used up its start
 
@@ -365,16 +387,29 @@ module sigx_combine (
       cb_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (chunk_load) begin
-      cb_steps <= chunk_steps;
-      cb_count <= read_last ? read_remaining[3:0] : 4'd8;
-      cb_first <= read_first;
-      cb_last <= read_last;
-      if (read_first)
-        cb_hdr <= header;
-    end
+  sigx_clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (chunk_load),
+    .test_enable (scan_en),
+    .gclk        (chunk_clk)
+  );
+
+  sigx_clock_gate u_output_header_gate (
+    .clk         (clk),
+    .enable      (chunk_load && read_first),
+    .test_enable (scan_en),
+    .gclk        (output_header_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    cb_steps <= chunk_steps;
+    cb_count <= read_last ? read_remaining[3:0] : 4'd8;
+    cb_first <= read_first;
+    cb_last <= read_last;
   end
+
+  always_ff @(posedge output_header_clk)
+    cb_hdr <= header;
 
   // ib_ready is a register, so it is set for the item of the next cycle. A beat
   // is taken in its last column cycle, and only when that column surely finds
@@ -434,6 +469,10 @@ module sigx_combine (
       assert (!packet_open);
     if (!rst && close)
       assert (!read_active);
+    if (!rst && column_insert)
+      assert (!window_load && !ring_shift);
+    if (!rst && pair_last)
+      assert (window_load);
   end
 
 endmodule
