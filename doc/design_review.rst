@@ -103,3 +103,39 @@ Second review
      - medium
      - any change of identity, the time stamp included, and any dropped packet discard the open sum
      - ``malformed`` and ``review`` runs
+
+Review of the combiner rework
+-----------------------------
+
+The combiner's ring store and read window were reviewed from the requirements and the changed plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - EHT MCS 3, two copies per symbol, ``ing_tvalid`` held high: the combiner takes no column while it reads a symbol out, so a symbol costs it 45 cycles and the rate is capped at 2,311 steps per 1,000 cycles, while the plan said the decoders set the rate
+     - medium
+     - the Throughput section gives the combiner's cycles per symbol and its cap as the figure that sets the rate (36% above the requirement); the ring is not freed early
+     - ``workload`` run, 2,313 steps per 1,000 cycles
+   * - C2
+     - eight radios of 320 MHz EHT MU PPDUs at EHT-SIG MCS 15 at the real rate: 26 columns a packet keep the combiner busy about 3,904 of every 4,000 cycles, so one more idle cycle a packet would let the ingress backlog grow without bound
+     - medium
+     - none yet; the margin is to be measured first, then the ring freed early or BPSK-DCM inserted as 13 combined columns if it is under 5%
+     - not covered: no run at MCS 15 and the real rate
+   * - C3
+     - registers moved behind clock gates keep their reset only if the reset is in the gate's enable, and the rework had not been through the four-state run
+     - low
+     - the four-state check run on the rework
+     - ``make xcheck`` on commit cf1ad3d: no unknown control output after reset
+   * - C4
+     - the last chunk of an HE MCS 2 symbol (78 steps, ``cb_count`` 6) now carries stale ring cells in lanes 6 and 7, and the unit interface did not say that those lanes are undefined
+     - low
+     - the unit interface says that steps at and above ``cb_count`` are undefined and ignored by the buffer
+     - not covered: no run forces those lanes
+

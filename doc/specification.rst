@@ -64,7 +64,9 @@ Throughput
 
 The worst case is eight radios of back-to-back 320 MHz EHT MU PPDUs at EHT-SIG MCS 3 (16-QAM, rate 1/2). A 20 MHz symbol then carries 208 coded bits, so 104 trellis steps. A radio sends 8 content channels in two copies in each 4 us symbol, and eight radios need 8 x 8 x 104 = 6,656 steps in 4,000 cycles, or 1.66 steps a cycle. Ingress then carries 8 x 16 packets of 14 beats (one header and 13 payload beats), 1,792 of 4,000 cycles.
 
-A decoder is busy for the block length plus two row fetches of 5 cycles each, so a stream of 54-step user blocks gives 54 / 64 = 0.84 steps a cycle per decoder. Four decoders give about 3,400 steps per 1,000 cycles and three about 2,500, against the requirement of 1,700. With ``ing_tvalid`` held high the same traffic offers 104 steps per 28 cycles (3,700 per 1,000), so the decoders and not ingress, combiner or buffer writes set the sustained rate.
+A decoder is busy for the block length plus two row fetches of 5 cycles each, so a stream of 54-step user blocks gives 54 / 64 = 0.84 steps a cycle per decoder. Four decoders give about 3,400 steps per 1,000 cycles and three about 2,500, against the requirement of 1,700. With ``ing_tvalid`` held high, ingress offers 104 steps per 28 cycles (3,700 per 1,000). The combiner takes no column while it reads a symbol out, so a symbol costs it 2 x (1 + beats) + ceil(steps / 8) + 4 cycles, 45 cycles for two copies at MCS 3. That caps the rate at 104 / 45 = 2,311 steps per 1,000 cycles, below the three decoders' 2,500, so the combiner sets the sustained rate, 36% above the requirement. The ``workload`` run measures 2,313.
+
+At the real rate, EHT-SIG MCS 15 (BPSK with DCM) is the combiner's worst case, although it decodes the fewest steps. A packet there gives 26 columns at one a cycle, so a two-copy symbol takes about 61 cycles, and eight radios at 320 MHz need about 3,904 of every 4,000 cycles. No bench run measures that margin yet.
 
 Cell budgets
 ------------

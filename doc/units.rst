@@ -101,7 +101,7 @@ Combiner to soft-bit buffer
      - 1, 1
      - first and last chunk of the symbol
 
-Chunk k holds steps 8 k to 8 k + 7 of the symbol. Only the last chunk of a symbol may hold fewer than eight steps.
+Chunk k holds steps 8 k to 8 k + 7 of the symbol. Only the last chunk of a symbol may hold fewer than eight steps. The steps at and above ``cb_count`` are undefined, and the buffer must ignore them.
 
 Soft-bit buffer to decoders
 ---------------------------
