@@ -37,11 +37,13 @@ module sigx_viterbi (
   logic              ready_next;
   logic              ready_reg;
   logic [31:0][11:0] row;
-  logic [4:0]        next_lane;
+  logic              row_enable;
   logic [11:0]       lane_pair;
   logic [6:0]        soft_a;
   logic [6:0]        soft_b;
+  logic [3:0][6:0]   branch_next;
   logic [3:0][6:0]   branch;
+  logic [3:0][7:0]   gap;
   logic              branch_valid;
   logic              branch_first;
   logic              branch_forced;
@@ -77,7 +79,7 @@ module sigx_viterbi (
 
   sigx_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (row_load),
+    .enable      (row_enable),
     .test_enable (scan_en),
     .gclk        (row_clk)
   );
@@ -148,21 +150,18 @@ module sigx_viterbi (
       half_len[start_half] <= len;
   end
 
-  // row register
+  // row register, shifted down one lane pair per step, so the coming step is always in
+  // pair 0. the top pair loads the bus at every edge of the row clock. a value it takes
+  // while shifting would reach pair 0 only after step 31, so it is never used.
+  assign row_enable = row_load | stepping;
+
   always_ff @(posedge row_clk) begin
-    row <= row_bus;
+    row[31] <= row_bus[383:372];
+    for (int l = 0; l < 31; l++)
+      row[l] <= row_load ? row_bus[12*l +: 12] : row[l+1];
   end
 
-  // the lane pair of the coming step is registered, so the branch metrics start from a flop;
-  // a row load brings lane pair 0 straight from the bus, as step 0 follows it at once
-  assign next_lane = feed_step[4:0] + 5'd1;
-
-  always_ff @(posedge gated_clk) begin
-    if (row_load)
-      lane_pair <= row_bus[11:0];
-    else if (stepping)
-      lane_pair <= row[next_lane];
-  end
+  assign lane_pair = row[0];
 
   // branch metrics
   assign soft_a = {lane_pair[5], lane_pair[5:0]};
@@ -171,11 +170,16 @@ module sigx_viterbi (
   // every branch metric carries an offset of 64, so that all four are positive and the
   // candidate adders need no sign extension. all candidates of a step get the same
   // offset, which leaves every compare and decision unchanged.
+  assign branch_next[3] = 7'd64 + soft_a + soft_b;
+  assign branch_next[2] = 7'd64 + soft_a - soft_b;
+  assign branch_next[1] = 7'd64 - soft_a + soft_b;
+  assign branch_next[0] = 7'd64 - soft_a - soft_b;
+
+  // gap c is branch c less branch 3 - c, from the 7-bit metrics as registered
   always_ff @(posedge gated_clk) begin
-    branch[3] <= 7'd64 + soft_a + soft_b;
-    branch[2] <= 7'd64 + soft_a - soft_b;
-    branch[1] <= 7'd64 - soft_a + soft_b;
-    branch[0] <= 7'd64 - soft_a - soft_b;
+    branch <= branch_next;
+    for (int c = 0; c < 4; c++)
+      gap[c] <= {1'b0, branch_next[c]} - {1'b0, branch_next[3-c]};
     branch_first <= (feed_step == 6'd0);
     branch_forced <= (feed_step < 6'd6);
     branch_last <= feed_last;
@@ -193,6 +197,7 @@ module sigx_viterbi (
   sigx_viterbi_acs u_acs (
     .clk        (metric_clk),
     .branch     (branch),
+    .gap        (gap),
     .first_step (branch_first),
     .forced     (branch_forced),
     .decisions  (decisions)

@@ -1,6 +1,7 @@
 module sigx_viterbi_acs (
   input  logic            clk,
   input  logic [3:0][6:0] branch,
+  input  logic [3:0][7:0] gap,
   input  logic            first_step,
   input  logic            forced,
   output logic [63:0]     decisions
@@ -35,6 +36,8 @@ module sigx_viterbi_acs (
       .odd_metric     (odd_metric[j]),
       .branch         (branch[CODE]),
       .branch_inverse (branch[3-CODE]),
+      .gap            (gap[CODE]),
+      .gap_inverse    (gap[3-CODE]),
       .forced         (forced),
       .low_metric     (metric_next[j]),
       .high_metric    (metric_next[j+32]),

@@ -3,6 +3,8 @@ module sigx_viterbi_butterfly (
   input  logic [10:0] odd_metric,
   input  logic [6:0]  branch,
   input  logic [6:0]  branch_inverse,
+  input  logic [7:0]  gap,
+  input  logic [7:0]  gap_inverse,
   input  logic        forced,
   output logic [10:0] low_metric,
   output logic [10:0] high_metric,
@@ -14,6 +16,8 @@ module sigx_viterbi_butterfly (
   logic [10:0] low_from_odd;
   logic [10:0] high_from_even;
   logic [10:0] high_from_odd;
+  logic [10:0] low_difference;
+  logic [10:0] high_difference;
   logic        low_odd_larger;
   logic        high_odd_larger;
 
@@ -23,9 +27,13 @@ module sigx_viterbi_butterfly (
   assign high_from_even = even_metric + {4'd0, branch_inverse};
   assign high_from_odd = odd_metric + {4'd0, branch};
 
-  // modulo 2048 compare, equal candidates keep the even predecessor
-  assign low_odd_larger = 1'((low_from_even - low_from_odd) >> 10);
-  assign high_odd_larger = 1'((high_from_even - high_from_odd) >> 10);
+  // modulo 2048 compare, equal candidates keep the even predecessor. the candidate
+  // difference is taken from the metrics and the step's gap, so the compare runs beside
+  // the candidate adders instead of after them.
+  assign low_difference = even_metric - odd_metric + {{3{gap[7]}}, gap};
+  assign high_difference = even_metric - odd_metric + {{3{gap_inverse[7]}}, gap_inverse};
+  assign low_odd_larger = low_difference[10];
+  assign high_odd_larger = high_difference[10];
 
   // select
   assign low_decision = low_odd_larger & ~forced;
