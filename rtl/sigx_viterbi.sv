@@ -17,6 +17,8 @@ module sigx_viterbi (
   logic              gated_clk;
   logic              row_clk;
   logic              metric_clk;
+  logic              out_clk;
+  logic              out_enable;
   logic              take;
   logic              feed_busy;
   logic              feed_busy_next;
@@ -89,6 +91,14 @@ module sigx_viterbi (
     .enable      (branch_valid),
     .test_enable (scan_en),
     .gclk        (metric_clk)
+  );
+
+  // out_enable is high only in cycles that also enable the core clock
+  sigx_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_enable),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
   );
 
   assign core_enable = rst | start | row_load | out_ack | stepping | row_req | branch_valid | decision_valid | trace_busy | (waiting[trace_half] & ~out_valid);
@@ -251,6 +261,8 @@ module sigx_viterbi (
   sigx_viterbi_traceback u_traceback (
     .clk          (gated_clk),
     .rst          (rst),
+    .out_clk      (out_clk),
+    .out_enable   (out_enable),
     .go           (trace_go),
     .go_half      (trace_half),
     .go_len       (half_len[trace_half]),

@@ -1,6 +1,8 @@
 module sigx_viterbi_traceback (
   input  logic        clk,
   input  logic        rst,
+  input  logic        out_clk,
+  output logic        out_enable,
   input  logic        go,
   input  logic        go_half,
   input  logic [6:0]  go_len,
@@ -72,10 +74,12 @@ module sigx_viterbi_traceback (
 
   // bits arrive from step L-2 down to step 0 and shift in from the bottom, so the last
   // one lands in bit 0 and the cleared bits from L-1 up stay 0
-  always_ff @(posedge clk) begin
+  assign out_enable = rst | go | place_valid;
+
+  always_ff @(posedge out_clk) begin
     if (rst || go)
       out_bits <= '0;
-    else if (place_valid)
+    else
       out_bits <= {out_bits[62:0], state[5]};
   end
 
