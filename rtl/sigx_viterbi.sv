@@ -41,11 +41,10 @@ module sigx_viterbi (
   logic [31:0][11:0] row;
   logic              row_enable;
   logic [11:0]       lane_pair;
-  logic [6:0]        soft_a;
-  logic [6:0]        soft_b;
-  logic [3:0][6:0]   branch_next;
-  logic [3:0][6:0]   branch;
-  logic [3:0][7:0]   gap;
+  logic [7:0]        soft_a;
+  logic [7:0]        soft_b;
+  logic [2:0][7:0]   branch;
+  logic [3:1][7:0]   gap;
   logic              branch_valid;
   logic              branch_first;
   logic              branch_forced;
@@ -174,22 +173,20 @@ module sigx_viterbi (
   assign lane_pair = row[0];
 
   // branch metrics
-  assign soft_a = {lane_pair[5], lane_pair[5:0]};
-  assign soft_b = {lane_pair[11], lane_pair[11:6]};
+  assign soft_a = {{2{lane_pair[5]}}, lane_pair[5:0]};
+  assign soft_b = {{2{lane_pair[11]}}, lane_pair[11:6]};
 
-  // every branch metric carries an offset of 64, so that all four are positive and the
-  // candidate adders need no sign extension. all candidates of a step get the same
-  // offset, which leaves every compare and decision unchanged.
-  assign branch_next[3] = 7'd64 + soft_a + soft_b;
-  assign branch_next[2] = 7'd64 + soft_a - soft_b;
-  assign branch_next[1] = 7'd64 - soft_a + soft_b;
-  assign branch_next[0] = 7'd64 - soft_a - soft_b;
-
-  // gap c is branch c less branch 3 - c, from the 7-bit metrics as registered
+  // the four metrics +-A +-B of a step share one parity, and what every state gains in a
+  // step leaves every decision as it was. each metric is therefore taken less that of
+  // code 3 and halved, which leaves the metric of code 3 at zero and path metrics of
+  // 10 bits. gap c is metric c less metric 3 - c, and gap 0 equals metric 0.
   always_ff @(posedge gated_clk) begin
-    branch <= branch_next;
-    for (int c = 0; c < 4; c++)
-      gap[c] <= {1'b0, branch_next[c]} - {1'b0, branch_next[3-c]};
+    branch[2] <= -soft_b;
+    branch[1] <= -soft_a;
+    branch[0] <= -soft_a - soft_b;
+    gap[3] <= soft_a + soft_b;
+    gap[2] <= soft_a - soft_b;
+    gap[1] <= soft_b - soft_a;
     branch_first <= (feed_step == 6'd0);
     branch_forced <= (feed_step < 6'd6);
     branch_last <= feed_last;

@@ -1,17 +1,22 @@
 module sigx_viterbi_acs (
   input  logic            clk,
-  input  logic [3:0][6:0] branch,
-  input  logic [3:0][7:0] gap,
+  input  logic [2:0][7:0] branch,
+  input  logic [3:1][7:0] gap,
   input  logic            first_step,
   input  logic            forced,
   output logic [63:0]     decisions
 );
 
-  logic [63:0][10:0] metric;
-  logic [63:0][10:0] metric_next;
+  logic [3:0][7:0]   code_branch;
+  logic [3:0][7:0]   code_gap;
+  logic [63:0][9:0]  metric;
+  logic [63:0][9:0]  metric_next;
   logic [63:0]       decisions_next;
-  logic [31:0][10:0] even_metric;
-  logic [31:0][10:0] odd_metric;
+  logic [31:0][9:0]  even_metric;
+  logic [31:0][9:0]  odd_metric;
+
+  assign code_branch = {8'd0, branch};
+  assign code_gap = {gap, branch[0]};
 
   // only state 0 is cleared for the first step. after the six forced steps every metric
   // descends from state 0, so the other 63 states need neither a clear nor a reset in
@@ -22,7 +27,7 @@ module sigx_viterbi_acs (
       odd_metric[j] = metric[2*j+1];
     end
     if (first_step)
-      even_metric[0] = 11'd0;
+      even_metric[0] = 10'd0;
   end
 
   // butterflies
@@ -34,10 +39,10 @@ module sigx_viterbi_acs (
     sigx_viterbi_butterfly u_butterfly (
       .even_metric    (even_metric[j]),
       .odd_metric     (odd_metric[j]),
-      .branch         (branch[CODE]),
-      .branch_inverse (branch[3-CODE]),
-      .gap            (gap[CODE]),
-      .gap_inverse    (gap[3-CODE]),
+      .branch         (code_branch[CODE]),
+      .branch_inverse (code_branch[3-CODE]),
+      .gap            (code_gap[CODE]),
+      .gap_inverse    (code_gap[3-CODE]),
       .forced         (forced),
       .low_metric     (metric_next[j]),
       .high_metric    (metric_next[j+32]),
