@@ -66,6 +66,11 @@ The worst case is eight radios of back-to-back 320 MHz EHT MU PPDUs at EHT-SIG M
 
 A decoder is busy for the block length plus two row fetches of 5 cycles each, so a stream of 54-step user blocks gives 54 / 64 = 0.84 steps a cycle per decoder. Four decoders give about 3,400 steps per 1,000 cycles and three about 2,500, against the requirement of 1,700. With ``ing_tvalid`` held high the same traffic offers 104 steps per 28 cycles (3,700 per 1,000), so the decoders and not ingress, combiner or buffer writes set the sustained rate.
 
+Cell budgets
+------------
+
+Each Viterbi decoder keeps 1,266 state bits: 640 path-metric bits, the 64-bit decision register, the 384-bit row register, 48 bits of branch metrics and gaps, the 64-bit reversal register with the 6-bit traceback state, and 60 bits of counters and control. Its arithmetic is 64 add-compare-select units, each with a 10-bit compare that keeps only its sign and a 10-bit select, and 96 candidate adders of an 8-bit branch metric into a 10-bit metric (two for each unit of codes 1 and 2, one for each unit of codes 0 and 3). At three cells for a full-adder bit and two for a compare or select bit (the flip-flops give only an inverted output, so a select bit takes two cells), the adders need 2,880 cells and the compares and selects 2,560. The row's step selection costs two cells for each of 372 bits, about 750, whether it is a 32-way select or a shift, and the branch metrics, the traceback's 64-way decision select and the control add about 450. With the 15% of buffers and inverters that the flow's synthesis inserts, the derived budget is about 9,300 cells per decoder. The first plan's 7,500 cannot hold the flip-flops and the add-compare-select units together. Flat synthesis of commit d90ca3e gives 10,511 to 10,522 cells per decoder (1,266 flip-flops, about 8,930 logic cells), 1.13 times the derived budget.
+
 Soft-bit buffer
 ---------------
 
@@ -97,12 +102,16 @@ Writes have priority, and a read that meets a write waits before the row address
 Viterbi decoder
 ---------------
 
-Each decoder computes the branch metrics of a step into registers, updates 64 path metrics of 11 bits in one cycle with modulo arithmetic, and writes the 64 decision bits of each step into its own 128x64 register file. The branch metrics range over -62 to +62, so the path-metric spread stays below 6 x 124 = 744, inside the 1,024 that an 11-bit modulo compare allows. Entries 0 to 63 and 64 to 127 alternate between consecutive blocks, so the traceback of one block runs while the next block's add-compare-select runs. A block never starts while the traceback that still has to read its half is running, and an RTL assertion checks that no decision entry is written before it is read. Both register-file clocks are the decoder's gated core clock. Traceback yields one bit a cycle in reverse order, and a 64-bit register turns it around.
+Each decoder computes the branch metrics of a step into registers, updates 64 path metrics of 10 bits in one cycle with modulo arithmetic, and writes the 64 decision bits of each step into its own 128x64 register file. The four branch metrics of a step, +-A +-B, share one parity, and an amount added to every candidate of a step changes no decision. Each metric is therefore taken less that of code 3 (A + B) and halved, which gives 0 for code 3, -B for code 2, -A for code 1 and -A - B for code 0. Halving divides every difference between path metrics or candidates exactly by two. The full-scale branch metrics range over -62 to +62, so the path-metric spread stays below 6 x 124 = 744 and two candidates of one compare differ by less than 744 + 124 = 868. Halved, that is 434, inside the 512 that a 10-bit modulo compare allows. The halving is what makes 10 bits enough. Without it, soft bits of -31 on both lanes from the start of a block make two candidates differ by 620 at step 6, beyond a 10-bit compare of the full-scale metrics.
+
+Beside the three nonzero branch metrics, the branch-metric stage registers the gaps, gap c being metric c less metric 3 - c (A + B, A - B and B - A for codes 3, 2 and 1, and for code 0 its own metric). A butterfly compares its two candidates by the sign of the even metric less the odd metric plus the gap of its code, which equals the candidates' difference modulo 1,024. The compare then runs beside the candidate adders instead of after them, so the loop holds one carry chain and a carry-save stage rather than two carry chains. The butterflies of codes 0 and 3 take one of their two branch metrics as zero and need only one candidate adder for each output.
+
+The row register holds the 32 lane pairs of the current row and shifts down one pair at every step, so the branch metrics always take pair 0 and the row needs no 32-way select. The top pair loads the bus at every edge of the row clock, and what it takes while shifting never reaches pair 0 within the row. Entries 0 to 63 and 64 to 127 alternate between consecutive blocks, so the traceback of one block runs while the next block's add-compare-select runs. A block never starts while the traceback that still has to read its half is running, and an RTL assertion checks that no decision entry is written before it is read. Both register-file clocks are the decoder's gated core clock. Traceback yields one bit a cycle in reverse order, and a 64-bit register on its own clock gate turns it around.
 
 Timing budget
 -------------
 
-At the slow corner one core cycle is 1,000 ps less 30 ps of uncertainty and 5% on-chip variation on the launch and capture paths, which leaves about 920 ps for clock-to-output, logic and setup. The add-compare-select loop (branch-metric register, 11-bit add, compare, select, path-metric register, with the butterfly's wires) is the critical path and must fit with scan flops and clock gates in. The trace bus has 1,250 ps between its stages for a run of about 240 um on M7 with repeaters. The broadcast bus from the capture register to the decoders' row registers runs 140 to 210 um, which one cycle covers with repeaters.
+At the slow corner one core cycle is 1,000 ps less 30 ps of uncertainty and 5% on-chip variation on the launch and capture paths, which leaves about 920 ps for clock-to-output, logic and setup. The add-compare-select loop (path-metric register, a 10-bit compare of three operands beside the candidate adders, select, path-metric register, with the butterfly's wires) is the critical path and must fit with scan flops and clock gates in. The trace bus has 1,250 ps between its stages for a run of about 240 um on M7 with repeaters. The broadcast bus from the capture register to the decoders' row registers runs 140 to 210 um, which one cycle covers with repeaters.
 
 Clocks
 ------
@@ -128,7 +137,7 @@ Clocks
      - 10 ns
      - AHB-Lite slave and fabric registers
 
-The three clocks are asynchronous. Clock gates on ``core_clk`` take the place of hold multiplexers wherever a register array is written one entry at a time, since ASAP7 has no enable flip-flop: each decoder gates its own clock while idle, and its row and metric registers; the RU map builder gates each of its 64 contexts; the soft-bit buffer gates each entry of its queue states, count arrays and slot lists. Every gate's test enable is ``scan_en``. Setup uncertainty is 3% of each period (30, 38 and 120 ps) and hold uncertainty 8 ps.
+The three clocks are asynchronous. Clock gates on ``core_clk`` take the place of hold multiplexers wherever a register array is written one entry at a time, since ASAP7 has no enable flip-flop: each decoder gates its own clock while idle, and its row, metric and reversal registers; the RU map builder gates each of its 64 contexts; the soft-bit buffer gates each entry of its queue states, count arrays and slot lists. Every gate's test enable is ``scan_en``. Setup uncertainty is 3% of each period (30, 38 and 120 ps) and hold uncertainty 8 ps.
 
 Resets
 ------
