@@ -286,7 +286,7 @@ The decoder is a maximum-likelihood Viterbi decoder for the rate-1/2, constraint
 - State. The state before input bit x\ :sub:`n` is s = (x\ :sub:`n-1`, ..., x\ :sub:`n-6`), with x\ :sub:`n-1` as bit 5. The next state is s' = (x\ :sub:`n`, s[5:1]), so the predecessors of s' are (s'[4:0], p) for p = 0 and p = 1.
 - Outputs. A = x\ :sub:`n` ^ s[4] ^ s[3] ^ s[1] ^ s[0] and B = x\ :sub:`n` ^ s[5] ^ s[4] ^ s[3] ^ s[0].
 - Branch metric of a transition with outputs (A, B), for step soft bits (a, b): (A ? a : -a) + (B ? b : -b).
-- Path metrics are 11-bit two's complement values, compared modulo 2048. All path metrics start at 0. For the first six steps of a block the decision of every state is p = 0, so only paths from state 0 survive.
+- Path metrics are 11-bit two's complement values, compared modulo 2048. All path metrics start at 0. For the first six steps of a block the decision of every state is p = 0, so only paths from state 0 survive. The decoders hold the metrics in a halved 10-bit form that takes the same decisions (:doc:`specification`, Viterbi decoder).
 - From step 6 on, the new metric of s' is the larger of the two candidates, and on equal candidates the decision is p = 0, the lower-numbered predecessor.
 - The block is decoded by traceback from state 0 after its last step, since the tail returns the encoder to state 0. The decoded bit of step n is bit 5 of the state after step n.
 
