@@ -17,6 +17,8 @@ module sigx_viterbi (
   logic              gated_clk;
   logic              row_clk;
   logic              metric_clk;
+  logic              out_clk;
+  logic              out_enable;
   logic              take;
   logic              feed_busy;
   logic              feed_busy_next;
@@ -37,11 +39,12 @@ module sigx_viterbi (
   logic              ready_next;
   logic              ready_reg;
   logic [31:0][11:0] row;
-  logic [4:0]        next_lane;
+  logic              row_enable;
   logic [11:0]       lane_pair;
-  logic [6:0]        soft_a;
-  logic [6:0]        soft_b;
-  logic [3:0][6:0]   branch;
+  logic [7:0]        soft_a;
+  logic [7:0]        soft_b;
+  logic [2:0][7:0]   branch;
+  logic [3:1][7:0]   gap;
   logic              branch_valid;
   logic              branch_first;
   logic              branch_forced;
@@ -77,7 +80,7 @@ module sigx_viterbi (
 
   sigx_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (row_load),
+    .enable      (row_enable),
     .test_enable (scan_en),
     .gclk        (row_clk)
   );
@@ -87,6 +90,14 @@ module sigx_viterbi (
     .enable      (branch_valid),
     .test_enable (scan_en),
     .gclk        (metric_clk)
+  );
+
+  // out_enable is high only in cycles that also enable the core clock
+  sigx_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_enable),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
   );
 
   assign core_enable = rst | start | row_load | out_ack | stepping | row_req | branch_valid | decision_valid | trace_busy | (waiting[trace_half] & ~out_valid);
@@ -148,34 +159,34 @@ module sigx_viterbi (
       half_len[start_half] <= len;
   end
 
-  // row register
+  // row register, shifted down one lane pair per step, so the coming step is always in
+  // pair 0. the top pair loads the bus at every edge of the row clock. a value it takes
+  // while shifting would reach pair 0 only after step 31, so it is never used.
+  assign row_enable = row_load | stepping;
+
   always_ff @(posedge row_clk) begin
-    row <= row_bus;
+    row[31] <= row_bus[383:372];
+    for (int l = 0; l < 31; l++)
+      row[l] <= row_load ? row_bus[12*l +: 12] : row[l+1];
   end
 
-  // the lane pair of the coming step is registered, so the branch metrics start from a flop;
-  // a row load brings lane pair 0 straight from the bus, as step 0 follows it at once
-  assign next_lane = feed_step[4:0] + 5'd1;
-
-  always_ff @(posedge gated_clk) begin
-    if (row_load)
-      lane_pair <= row_bus[11:0];
-    else if (stepping)
-      lane_pair <= row[next_lane];
-  end
+  assign lane_pair = row[0];
 
   // branch metrics
-  assign soft_a = {lane_pair[5], lane_pair[5:0]};
-  assign soft_b = {lane_pair[11], lane_pair[11:6]};
+  assign soft_a = {{2{lane_pair[5]}}, lane_pair[5:0]};
+  assign soft_b = {{2{lane_pair[11]}}, lane_pair[11:6]};
 
-  // every branch metric carries an offset of 64, so that all four are positive and the
-  // candidate adders need no sign extension. all candidates of a step get the same
-  // offset, which leaves every compare and decision unchanged.
+  // the four metrics +-A +-B of a step share one parity, and what every state gains in a
+  // step leaves every decision as it was. each metric is therefore taken less that of
+  // code 3 and halved, which leaves the metric of code 3 at zero and path metrics of
+  // 10 bits. gap c is metric c less metric 3 - c, and gap 0 equals metric 0.
   always_ff @(posedge gated_clk) begin
-    branch[3] <= 7'd64 + soft_a + soft_b;
-    branch[2] <= 7'd64 + soft_a - soft_b;
-    branch[1] <= 7'd64 - soft_a + soft_b;
-    branch[0] <= 7'd64 - soft_a - soft_b;
+    branch[2] <= -soft_b;
+    branch[1] <= -soft_a;
+    branch[0] <= -soft_a - soft_b;
+    gap[3] <= soft_a + soft_b;
+    gap[2] <= soft_a - soft_b;
+    gap[1] <= soft_b - soft_a;
     branch_first <= (feed_step == 6'd0);
     branch_forced <= (feed_step < 6'd6);
     branch_last <= feed_last;
@@ -193,6 +204,7 @@ module sigx_viterbi (
   sigx_viterbi_acs u_acs (
     .clk        (metric_clk),
     .branch     (branch),
+    .gap        (gap),
     .first_step (branch_first),
     .forced     (branch_forced),
     .decisions  (decisions)
@@ -246,6 +258,8 @@ module sigx_viterbi (
   sigx_viterbi_traceback u_traceback (
     .clk          (gated_clk),
     .rst          (rst),
+    .out_clk      (out_clk),
+    .out_enable   (out_enable),
     .go           (trace_go),
     .go_half      (trace_half),
     .go_len       (half_len[trace_half]),
