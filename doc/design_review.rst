@@ -39,7 +39,7 @@ First review
      - a synchronized capture reset lost trace beats and credits for good
      - high
      - the trace stages have no reset and there is no capture reset
-     - every run checks the trace bus through each reset from the third edge
+     - the ``reset_core``, ``reset_fabric`` and ``registers`` runs, which hold every reset of the bench, check the trace bus through each reset from the third edge, and ``workload`` checks it under full traffic
    * - R6
      - with a synchronizer on the fabric reset, an AHB write in the first cycle after reset completed OKAY and was lost
      - high

@@ -81,10 +81,18 @@ module sigx_tb;
   // clocks with unrelated phases, and the watchdog
   real core_period = 1.0;
   real drive_delay = 0.2;
+  string clock_run = "";
+  bit trace_clocked = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("test=%s", clock_run));
     drive_delay = core_period * 0.2;
+
+    // cap_clk runs only in the runs with resets and in the workload, whose activity gives the
+    // power. The trace bus crosses nothing and gets the same beats in every run, and each of its
+    // edges costs about as much simulation time as a core_clk edge.
+    trace_clocked = clock_run inside {"workload", "reset_core", "reset_fabric", "registers"};
     fork
       begin
         #(core_period * 0.3);
@@ -97,6 +105,7 @@ module sigx_tb;
       end
       begin
         #(core_period * 0.71);
+        wait (trace_clocked);
         forever begin
           cap_clk = 1;
           #(core_period * 0.625);
@@ -1019,18 +1028,28 @@ module sigx_tb;
   task automatic check_counters(int segment);
     logic [31:0] status;
     logic [31:0] data;
+    int checks [$];
+    int i;
     repeat (QUIET_CYCLES) @(negedge core_clk);
     wait_snapshot(status);
     if (status[0] !== 1)
       void'(report("STATUS.CORE_READY is 0 with the design idle"));
     if (status[15:8] !== 8'(POOL_SLOTS))
       void'(report($sformatf("STATUS.FREE_SLOTS is %0d with the design idle, expected %0d", status[15:8], POOL_SLOTS)));
-    for (int i = 0; i < check_segment.size(); i++)
-      if (check_segment[i] == segment) begin
-        ahb_read(check_offset[i], data);
+    // counter reads back to back, eight to a sequence
+    checks = check_segment.find_index with (item == segment);
+    for (int first = 0; first < checks.size(); first += 8) begin
+      fab_edge();
+      for (int n = first; n < checks.size() && n < first + 8; n++)
+        ahb_add(0, 32'(check_offset[checks[n]]), '0);
+      ahb_run();
+      for (int n = first; n < checks.size() && n < first + 8; n++) begin
+        data = op_rdata[n - first];
+        i = checks[n];
         if (data[15:0] !== 16'(check_value[i]))
           void'(report($sformatf("counter 0x%02h reads %0d, expected %0d (segment %0d)", check_offset[i], data[15:0], check_value[i], segment)));
       end
+    end
   endtask
 
   task automatic check_latency(int segment);
@@ -1292,7 +1311,10 @@ module sigx_tb;
     end
 
     errors += trace_errors;
-    $display("%0.0f ns: records %0d, longest ingress stall %0d, trace errors %0d", $realtime, records_received, stall_max, trace_errors);
+    if (trace_clocked && trace.edges < 3)
+      void'(report("the trace bus was not checked"));
+    $display("%0.0f ns: records %0d, longest ingress stall %0d, trace edges %0d, trace errors %0d",
+             $realtime, records_received, stall_max, trace.edges, trace_errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
