@@ -523,6 +523,14 @@ A DCM beat carries two interleaver columns and the copy sum takes one column a c
 
 The read path takes exactly four cycles from the row address register, with the register loaded only once the read will not meet a write. A read that meets a buffer write waits before the row address register, at most 2 cycles.
 
+The table counts on the block's user-field count being in the buffer's queue context before the block's last symbol arrives. The count comes back to the soft-bit buffer at edge C = E\ :sub:`c` + T\ :sub:`c` - 4, where E\ :sub:`c` is the edge at which the last payload beat of the symbol that completes the content channel's common block is accepted and T\ :sub:`c` is that block's total from the table. The buffer then refreshes the queue's context between two symbols, and the chunks of the queue's next symbol wait while the refresh passes, for up to 3 cycles. A count that comes back after the first chunk of a symbol has been taken is applied to that symbol one cycle late. With E the edge of the lone block's last payload beat and k its chunk as above:
+
+- C at E - 2 or earlier: the table holds exactly;
+- C from E - 1 to E + 5 + k (the edge at which chunk k is taken): the first record comes 0 to 3 cycles after the table's total;
+- C after E + 5 + k: the count is not known when the block completes, and the table does not apply.
+
+The ``latency`` run checks this rule on an HE 20 MHz PPDU at MCS 0 with one user in two symbols, with pauses of 45 and 40 cycles between the symbols (C at E + 1 and E + 6).
+
 Throughput
 ----------
 

@@ -638,6 +638,7 @@ class Segment:
         self.expect_failures = []
         self.lone = None
         self.lone_start = 0
+        self.count_return = None
 
     def add(self, packets):
         self.items += beats(packets)
@@ -994,7 +995,10 @@ def write_run(run, check=None):
             last_row = segment.lone_start + 32 * ((length - 1) // 32)
             merged = last_row // lone.shape.steps != (segment.lone_start + length - 1) // lone.shape.steps
             cycles = sigx_model.latency(chunk, length, lone.dcm or lone.mcs == 15, merged)
-            expect.append('L %d %d %d' % (cycles, chunk, length))
+            if segment.count_return is None:
+                expect.append('L %d %d %d' % (cycles, chunk, length))
+            else:
+                expect.append('L %d %d %d %d' % (cycles, chunk, length, segment.count_return))
         if segment.counters:
             for offset, value in result['counters']:
                 expect.append('K %02x %d' % (offset, value))
@@ -1105,6 +1109,20 @@ def build_latency():
                 segment.add_items([('G', 300)])
         segment.lone = ppdu
         segment.lone_start = start
+
+    # the count comes back to the buffer while the last symbol arrives: at a pause of 45 its
+    # context refresh meets the symbol's first chunks, at 40 it follows the first chunk
+    rng = random.Random(125)
+    for pause in (45, 40):
+        ppdu = Ppdu(rng, 1, HE, 0, 0, 0).set_ofdma({0: [192]}, {0: 0}).finish(symbols=2)
+        _, start, length = ppdu.channels[0].layout[0]
+        segment = run.segment(latency=True)
+        segment.add(ppdu.symbol_packets(0))
+        segment.add_items([('G', pause)])
+        segment.add(ppdu.symbol_packets(1))
+        segment.lone = ppdu
+        segment.lone_start = 18
+        segment.count_return = sigx_model.latency((start + length - 1) // 8, length) - 4
     return run
 
 

@@ -105,13 +105,13 @@ module sigx_tb;
       end
       begin
         #(core_period * 0.71);
-        wait (trace_clocked);
-        forever begin
-          cap_clk = 1;
-          #(core_period * 0.625);
-          cap_clk = 0;
-          #(core_period * 0.625);
-        end
+        if (trace_clocked)
+          forever begin
+            cap_clk = 1;
+            #(core_period * 0.625);
+            cap_clk = 0;
+            #(core_period * 0.625);
+          end
       end
       begin
         #(core_period * 1.57);
@@ -185,6 +185,8 @@ module sigx_tb;
   int          segment_received [$];
   int          segment_latency [$];
   string       segment_block [$];
+  int          segment_chunk [$];
+  int          segment_return [$];
   bit          segment_scan_reset [$];
   int          segment_count = 0;
 
@@ -252,6 +254,8 @@ module sigx_tb;
           segment_received.push_back(0);
           segment_latency.push_back(-1);
           segment_block.push_back("");
+          segment_chunk.push_back(0);
+          segment_return.push_back(-1);
           segment_scan_reset.push_back(0);
           segment_count++;
         end
@@ -315,6 +319,8 @@ module sigx_tb;
     int first;
     int second;
     int third;
+    int fourth;
+    int fields;
     int steps;
     logic [127:0] record;
     int segment = -1;
@@ -354,11 +360,21 @@ module sigx_tb;
           segment_expected[segment]++;
         end
         "L": begin
-          count = $sscanf(line, "L %d %d %d", first, second, third);
-          if (count != 3)
+          // a fourth field is the edge of the count's return after the last beat before the pause
+          fields = 0;
+          foreach (line[i])
+            fields += line[i] == " ";
+          if (fields == 4)
+            count = $sscanf(line, "L %d %d %d %d", first, second, third, fourth) - 1;
+          else
+            count = $sscanf(line, "L %d %d %d", first, second, third);
+          if (count != 3 || fields < 3 || fields > 4)
             stop_run({path, ": bad line '", line, "'"});
           segment_latency[segment] = first;
           segment_block[segment] = $sformatf("k %0d, L %0d", second, third);
+          segment_chunk[segment] = second;
+          if (fields == 4)
+            segment_return[segment] = fourth;
         end
         "K": begin
           count = $sscanf(line, "K %h %d", first, second);
@@ -406,6 +422,7 @@ module sigx_tb;
   bit     latency_armed = 0;
   bit     latency_done = 0;
   int     last_beat_edge = 0;
+  int     pause_beat_edge = 0;
   int     latency_cycles = 0;
   int     window_state = 0;
   int     window_start = 0;
@@ -585,6 +602,8 @@ module sigx_tb;
       return;
     end
 
+    if (drive_gap == 0 && drive_pos < drive_end && item_kind[drive_pos] == "G")
+      pause_beat_edge = last_accept_edge;
     if (drive_gap == 0)
       while (drive_pos < drive_end && item_kind[drive_pos] == "G") begin
         if (!drive_skip_gaps)
@@ -1053,6 +1072,8 @@ module sigx_tb;
   endtask
 
   task automatic check_latency(int segment);
+    int late;
+    int count_edge;
     if (segment_latency[segment] < 0) begin
       void'(report($sformatf("segment %0d has no L line", segment)));
       return;
@@ -1063,8 +1084,20 @@ module sigx_tb;
     end
     if (segment == 0)
       $display("FIGURE soft_read_latency_cycles %0d", latency_cycles - (segment_latency[segment] - 4));
-    if (latency_cycles != segment_latency[segment])
-      void'(report($sformatf("segment %0d (%s) latency %0d, expected %0d", segment, segment_block[segment], latency_cycles, segment_latency[segment])));
+
+    // a count that comes back from one cycle before the last beat to the block's completion
+    // may add up to 3 cycles (interface, Latency)
+    late = 0;
+    if (segment_return[segment] >= 0) begin
+      count_edge = pause_beat_edge + segment_return[segment];
+      if (count_edge >= last_beat_edge - 1 && count_edge <= last_beat_edge + 5 + segment_chunk[segment])
+        late = 3;
+      $display("segment %0d: count back %0d cycles after the last beat, latency %0d, table %0d, up to %0d more",
+               segment, count_edge - last_beat_edge, latency_cycles, segment_latency[segment], late);
+    end
+    if (latency_cycles < segment_latency[segment] || latency_cycles > segment_latency[segment] + late)
+      void'(report($sformatf("segment %0d (%s) latency %0d, expected %0d to %0d", segment, segment_block[segment],
+                             latency_cycles, segment_latency[segment], segment_latency[segment] + late)));
   endtask
 
   // scan_mode holds the synchronized core reset inactive, so a core_rst_n pulse under it
