@@ -755,7 +755,7 @@ def sent_index(size, slot, n):
         return 37 * (n // 4) + SUBCHANNEL_BASE[n % 4] + slot + 1
     if size >= 8:
         # MRUs: three 52+26 and two 106+26 per 20 MHz, four 484+242 per 80 MHz and four 996+484 per 160 MHz
-        return {8: 3 * n, 9: 2 * n, 10: n - n % 4, 11: n - n % 8, 14: 0, 15: 0}[size] + slot + 1
+        return {8: 3 * n, 9: 2 * n, 10: 4 * (n // 4), 11: 4 * (n // 8), 14: 0, 15: 0}[size] + slot + 1
     return [None, 4 * n + slot + 1, 2 * n + slot + 1, n + 1, n // 2 + 1, n // 4 + 1, n // 8 + 1, 1][size]
 
 
@@ -1165,6 +1165,9 @@ def build_formats():
     for radio, bw, plan, mcs in MRU_PLANS:
         ppdus.append(Ppdu(rng, radio, EHT, bw, 0, mcs).set_ofdma(
             *mru_allocation(rng, bw, plan)).finish(padding=22, minimum=2))
+    for radio, bw, plan, mcs in MRU_WIDE_PLANS:
+        ppdus.append(Ppdu(rng, radio, EHT, bw, 0, mcs).set_ofdma(
+            *mru_allocation(rng, bw, plan)).finish(padding=22, minimum=2))
     streams = [[] for _ in range(8)]
     for ppdu in ppdus:
         streams[ppdu.radio].append(ppdu)
@@ -1242,13 +1245,32 @@ MRU_PLANS = [
     (0, 1, {0: 52, 1: 54}, 1),
 ]
 
+# the large MRU numbers and the upper subblocks left out above, with 5 to 8 user fields ('Y')
+MRU_WIDE_PLANS = [
+    (1, 2, {0: 54, 1: (96, 'Y'), 2: (96, 'Y'), 3: 28}, 1),
+    (2, 2, {0: (104, 'Y'), 1: 51, 2: (104, 'Y'), 3: 28}, 1),
+    (3, 2, {0: (120, 'Y'), 1: (120, 'Y'), 2: 28, 3: 48}, 1),
+    (4, 3, {0: 37, 1: 45, 2: (128, 'Y'), 3: (128, 'Y')}, 1),
+    (5, 3, {0: (136, 'Y'), 1: (136, 'Y'), 2: 32, 3: 44}, 1),
+    (6, 3, {0: (144, 'Y'), 1: (144, 'Y'), 4: 50, 5: 36}, 1),
+    (7, 3, {0: 25, 1: 24, 4: 53, 5: (96, 'Y'), 6: (96, 'Y'), 7: 28}, 1),
+    (0, 4, {0: 20, 1: 23, 2: 43, 3: 39, 4: (160, 'Y'), 5: (160, 'Y')}, 3),
+    (1, 4, {0: (168, 'Y'), 1: (168, 'Y'), 4: (112, 'Y'), 5: (112, 'Y'), 6: 49, 7: 28}, 3),
+    (2, 4, {0: (176, 'Y'), 1: (176, 'Y'), 8: (120, 'Y'), 9: (120, 'Y'), 10: 28, 11: 41}, 3),
+    (3, 4, {0: (216, 'Y'), 1: (216, 'Y'), 6: 52, 7: 34}, 3),
+    (4, 4, {0: (136, 'Y'), 1: (136, 'Y'), 2: 55, 3: 46, 8: (144, 'Y'), 9: (144, 'Y'), 12: 42, 13: 38}, 3),
+    (5, 4, {0: 35, 1: 33, 2: (192, 'Y'), 3: (192, 'Y')}, 3),
+]
+
 
 def mru_allocation(rng, bw, plan):
     count = subfield_count(EHT, bw)
     codes = {cc: [30] * count for cc in range(channel_count(EHT, bw, 0))}
     for n, code in plan.items():
         cc, i = owner(EHT, bw, n)
-        codes[cc][i] = code[0] + rng.randint(0, 3) if isinstance(code, tuple) else code
+        if isinstance(code, tuple):
+            code = code[0] + (rng.randint(0, 3) if code[1] == 'y' else rng.randint(4, 7))
+        codes[cc][i] = code
     return codes, {cc: 0 for cc in codes}
 
 
