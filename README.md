@@ -20,9 +20,9 @@ Synthesis is now flat, so that constants and unused outputs cross the units' bou
 |---|---|---|---|
 | sustained rate, `workload` | at least 1,700 steps per 1,000 cycles | 2,313 | bench on RTL, commit 6603e9f |
 | soft-buffer read latency, `latency` | at most 4 cycles | 4 | bench on RTL, commit 6603e9f |
-| bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, commit 67ff76d |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | `signoff run --only mutants`, commit 67ff76d |
-| line and branch coverage | 90% each | 99.0% of lines, 98.3% of branches | `signoff run --only coverage`, commit 67ff76d |
+| bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, commit 220a426 |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | `signoff run --only mutants`, commit 220a426 |
+| line and branch coverage | 90% each | 99.3% of lines, 99.0% of branches | `signoff run --only coverage`, commit 220a426 |
 | synthesized cells | at most 150,000 (1.5 x the limits' 100,000); the requirements plan about 50,000 | 116,230 (172,585 in run 4) | run 9, `signoff run --only size` |
 | placed cells | about 50,000 | 116,707, of which 292 ties (186,648 and 19,188 in run 4) | run 9, `make cell-counts` |
 | utilization at floorplan | 52% | 52.16% | run 9 |
@@ -77,9 +77,9 @@ Each is listed in [signoff/pending](signoff/pending) or below.
 - The design is more than twice its planned size after flat synthesis: the soft-bit buffer keeps its 64 queue states and 128 slot lists in 12,610 flip-flops (43,279 synthesized cells against a plan of 4,000), each decoder maps to about 11,300 cells against 7,500 and the combiner to 15,900 against 4,500 (run 9). The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes at 116,230 while the requirements' estimate is missed.
 - After SLVT recovery and repair many paths sit near zero slack at placement, which leaves little for the tree and the routed wires.
 - EHT 2x996+484-tone MRU codes (256 to 303) are not resolved, since one subfield does not say which three 80 MHz subblocks the MRU spans: a content channel that uses one is reported as a lost common field. The other MRU codes are resolved from a public decoder's table, which gives a draft's layout; the published table was not checked (doc/formats.rst, EHT subfields).
-- Three mutants survive over all modules and three in control (27 of 30 and 17 of 20 caught, `signoff run --only mutants` on commit 67ff76d). Every register is now read by AHB in the first cycle after each reset ends, and a held ingress after a complete block catches the fill engine's touch path. Of the survivors over both draws, five change nothing that a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), `pick_select` loaded every cycle (read only with `pick_valid`), and two in the block-length logic of common blocks (no input reaches them). The sixth, the early count refresh turned off, delays a record by 2 to 4 cycles where the latency table gives no rule.
-- The bench runs take 82 s together (73 s before the MRU cases), against the 40 s that keeps gatesim and mutants quick.
-- An HE 20 MHz PPDU at MCS 0 with one user over two symbols, with a pause of 45 to 47 cycles between them, gives a first record 92 to 94 cycles after the last beat, where the latency table gives 91 (a 44-cycle or a 48-cycle pause gives 91). The table or the RTL needs a decision; the latency cases use pauses of 300 to 600 cycles.
+- Three mutants survive over all modules and one in control (27 of 30 and 19 of 20 caught, `signoff run --only mutants` on commit 220a426). None changes what a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), and two in the block-length logic of common blocks (`refresh_length` and `after_padding`, which no input reaches). The early count refresh turned off, a survivor of an earlier draw, was not drawn and has not been held against the latency rule for a count that comes back late. Sign-off proved equivalent the case match of code 35 stuck at 1 in the MRU table (`sigx_rumap_mru`). In the RTL that match would resolve codes 36 to 55 as code 35, every code of the table is reachable from an EHT common field at any bandwidth, and `formats` uses all of them, so the verdict does not follow from the RTL; the proof itself was not examined.
+- The bench runs take about 25 s together (best of two, one at a time, on this machine while the flow runs), against 31 s for commit b58a7bb measured the same way and the 40 s that keeps gatesim and mutants quick. `cap_clk` now runs only in `workload`, `reset_core`, `reset_fabric` and `registers`, which cut a third from each other run. The large-MRU cases added 15,500 cycles to `formats`. The time is spent in the design's own evaluation, about 90 us a core cycle. The 82 s noted before was not reproduced.
+- An HE 20 MHz PPDU at MCS 0 with one user over two symbols, with a pause of 45 to 47 cycles between them, gives a first record 92 to 94 cycles after the last beat, where the latency table gives 91, and pauses of 40 and 41 cycles give 92. The user count then comes back to the soft-bit buffer while the last symbol arrives: its context refresh holds the symbol's chunks for up to 3 cycles, or it is applied a cycle late after the first chunk is taken. The interface now states this as a rule (Latency) with up to 3 cycles more, and the `latency` run checks it at pauses of 45 and 40. Whether the buffer should instead keep the table in this case is open.
 
 ## Layout of the repository
 
