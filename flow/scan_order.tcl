@@ -1,7 +1,7 @@
-# each chain keeps its flops and both ends, and its inner flops are ordered again by clock leaf: the flops of
-# one leaf net follow each other, and the leaves of one parent net follow each other. before the tree is
-# built the stitch can only group flops by clock gate, and a scan input fed from another leaf, whose clock
-# path parts from its own near the root, misses hold at the fast corner. sourced by flow/cts.tcl
+# once the tree is built, the chains are stitched again by clock leaf: each keeps its ports and both end
+# flops, and its other flops are whole leaves, cut west to east into chains of equal count. before the tree
+# the stitch can group flops only by clock gate, and a scan input fed from another leaf, whose clock path
+# parts from its own near the root, misses hold at the fast corner. sourced by flow/cts.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
@@ -41,23 +41,6 @@ proc order_domain {net} {
     }
     dict set order_domains $name $domain
     return $domain
-}
-
-# the net above a leaf: the input of the leaf's buffer or clock gate, else the leaf itself
-proc order_parent {net} {
-    set driver [order_driver $net]
-    if {$driver eq "NULL"} {
-        return [$net getName]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    foreach pin {A CLK} {
-        set input [$inst findITerm $pin]
-        if {$input ne "NULL" && [$input getNet] ne "NULL" && [regexp {^(BUF|INV|HB|ICG)} $master]} {
-            return [[$input getNet] getName]
-        }
-    }
-    return [$net getName]
 }
 
 # the next element of a chain: the one scan input, lockup input or port buffer on a net, also behind the
@@ -164,7 +147,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
             continue
         }
         set clock [[$inst findITerm CLK] getNet]
-        lappend members [list $inst [$clock getName] [order_parent $clock] [order_domain $clock]]
+        lappend members [list $inst [$clock getName] [order_domain $clock]]
         set net [[order_output $inst] getNet]
         if {[llength $members] > 100000} {
             error "scan_order: chain $k does not reach its scan_out buffer"
@@ -196,70 +179,162 @@ foreach chain $chains {
 
 set swept [order_sweep]
 
-# groups in the order of their mean place along the old chain; ends stay where they were
-proc order_groups {members key} {
+proc order_length {members} {
+    set length 0
+    for {set i 1} {$i < [llength $members]} {incr i} {
+        set a [[lindex $members [expr {$i - 1}] 0] getBBox]
+        set b [[lindex $members $i 0] getBBox]
+        incr length [expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]
+    }
+    return $length
+}
+
+# every flop with its leaf, domain and place; leaves west to east by their flops' mean x
+proc order_placed {member} {
+    set box [[lindex $member 0] getBBox]
+    return [concat $member [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# each chain keeps its two ends, which the stitch chose near the south edge and its port buffers
+set flops {}
+set ends {}
+set length_before 0
+foreach chain $chains {
+    set members [lindex $chain 0]
+    incr length_before [order_length $members]
+    lappend ends [list [order_placed [lindex $members 0]] [order_placed [lindex $members end]]]
+    foreach member [lrange $members 1 end-1] {
+        lappend flops [order_placed $member]
+    }
+}
+set flop_count [llength $flops]
+set leaves [dict create]
+foreach flop $flops {
+    dict lappend leaves [lindex $flop 1] $flop
+}
+set keyed {}
+dict for {leaf group} $leaves {
+    set sum 0
+    foreach flop $group {
+        incr sum [lindex $flop 3]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $group]}] [lsort -integer -index 3 $group]]
+}
+
+# chains of equal count cut from the leaves in that order, so that a leaf is split only where a chain ends
+set sequence {}
+foreach entry [lsort -real -index 0 $keyed] {
+    lappend sequence {*}[lindex $entry 1]
+}
+set largest_leaf 0
+dict for {leaf group} $leaves {
+    set largest_leaf [expr {max($largest_leaf, [llength $group])}]
+}
+
+# inside a chain, a walk through the western half of its leaves from its first flop and one through the
+# eastern half back to its last
+proc order_distance {a b} {
+    return [expr {abs([lindex $a 3] - [lindex $b 3]) + abs([lindex $a 4] - [lindex $b 4])}]
+}
+
+# a walk over whole leaves from the member at start: the next leaf is the one with the flop nearest to the
+# walk's last flop, and inside a leaf each next flop is the nearest one left
+proc order_walk {members start} {
     set groups [dict create]
-    set sums [dict create]
-    for {set i 0} {$i < [llength $members]} {incr i} {
-        set member [lindex $members $i]
-        set name [lindex $member $key]
-        dict lappend groups $name $member
-        dict incr sums $name [lindex $member end]
+    foreach member $members {
+        dict lappend groups [lindex $member 1] $member
     }
-    set keyed {}
-    dict for {name group} $groups {
-        lappend keyed [list [expr {double([dict get $sums $name]) / [llength $group]}] $group]
-    }
+    set here [lindex $members $start]
     set ordered {}
-    foreach entry [lsort -real -index 0 $keyed] {
-        lappend ordered {*}[lindex $entry 1]
+    while {[dict size $groups] > 0} {
+        set best_leaf ""
+        set best_distance -1
+        dict for {leaf group} $groups {
+            foreach member $group {
+                set distance [order_distance $here $member]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best_distance $distance
+                    set best_leaf $leaf
+                    set best_member $member
+                }
+            }
+        }
+        set left [dict get $groups $best_leaf]
+        dict unset groups $best_leaf
+        set here $best_member
+        while {[llength $left] > 0} {
+            set nearest 0
+            for {set i 1} {$i < [llength $left]} {incr i} {
+                if {[order_distance $here [lindex $left $i]] < [order_distance $here [lindex $left $nearest]]} {
+                    set nearest $i
+                }
+            }
+            set here [lindex $left $nearest]
+            set left [lreplace $left $nearest $nearest]
+            lappend ordered $here
+        }
     }
     return $ordered
 }
 
 set after 0
 set lockup_count 0
+set length_after 0
+set shortest $flop_count
+set longest 0
 for {set k 0} {$k < $chain_count} {incr k} {
-    set members [lindex $chains $k 0]
-    set indexed {}
-    for {set i 0} {$i < [llength $members]} {incr i} {
-        lappend indexed [concat [lindex $members $i] $i]
-    }
-    set first [lindex $indexed 0]
-    set last [lindex $indexed end]
-    set inner [lrange $indexed 1 end-1]
+    set start [expr {($k * $flop_count) / $chain_count}]
+    set end [expr {(($k + 1) * $flop_count) / $chain_count - 1}]
+    set members [lrange $sequence $start $end]
 
-    # parents in order, and leaves in order inside each parent
-    set parents [dict create]
-    set parent_sums [dict create]
-    foreach member $inner {
-        dict lappend parents [lindex $member 2] $member
-        dict incr parent_sums [lindex $member 2] [lindex $member end]
+    set groups [dict create]
+    foreach member $members {
+        dict lappend groups [lindex $member 1] $member
     }
     set keyed {}
-    dict for {parent group} $parents {
-        lappend keyed [list [expr {double([dict get $parent_sums $parent]) / [llength $group]}] $group]
+    dict for {leaf group} $groups {
+        set sum 0
+        foreach member $group {
+            incr sum [lindex $member 3]
+        }
+        lappend keyed [list [expr {double($sum) / [llength $group]}] $group]
     }
-    set ordered [list $first]
+    set west {}
+    set east {}
     foreach entry [lsort -real -index 0 $keyed] {
-        lappend ordered {*}[order_groups [lindex $entry 1] 1]
+        if {[llength $west] < [llength $members] / 2} {
+            lappend west {*}[lindex $entry 1]
+        } else {
+            lappend east {*}[lindex $entry 1]
+        }
     }
-    lappend ordered $last
+    lassign [lindex $ends $k] first last
+    set up [order_walk [linsert $west 0 $first] 0]
+    set down [lreverse [order_walk [linsert $east 0 $last] 0]]
+    set ordered [concat $up $down]
+    incr length_after [order_length $ordered]
+    set shortest [expr {min($shortest, [llength $ordered])}]
+    set longest [expr {max($longest, [llength $ordered])}]
 
-    # stitch again, with a lockup wherever the domain changes
-    set previous_net [[[$block findInst "scan_in_buffer_$k"] findITerm Y] getNet]
-    set previous_domain [lindex $first 3]
+    # stitch again, with a lockup wherever the domain changes. the lockup hangs on the launching flop's leaf,
+    # so it sits beside that flop: placed by the next flop, run 11's lockups pulled trace leaves across the
+    # die and missed hold by up to 269 ps at global route
+    set in_buffer [$block findInst "scan_in_buffer_$k"]
+    set previous_net [[$in_buffer findITerm Y] getNet]
+    set first_box [[lindex $ordered 0 0] getBBox]
+    $in_buffer setLocation [$first_box xMin] [$first_box yMin]
+    set previous_domain core_clk
     set previous_inst NULL
     set position 0
     foreach member $ordered {
-        lassign $member inst leaf parent domain
+        lassign $member inst leaf domain
         if {$previous_inst ne "NULL" && $domain ne $previous_domain} {
             set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_order_${k}_$lockup_count"]
             [$lockup findITerm D] connect $previous_net
             [$lockup findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
             set previous_net [odb::dbNet_create $block "scan_lockup_order_net_${k}_$lockup_count"]
             [$lockup findITerm Q] connect $previous_net
-            $lockup setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+            $lockup setLocation [[$previous_inst getBBox] xMin] [[$previous_inst getBBox] yMin]
             $lockup setPlacementStatus PLACED
             incr lockup_count
         }
@@ -269,15 +344,30 @@ for {set k 0} {$k < $chain_count} {incr k} {
         set previous_inst $inst
         incr position
     }
-    set buffer_input [[$block findInst "scan_out_buffer_$k"] findITerm A]
-    if {[$buffer_input getNet] ne $previous_net} {
-        error "scan_order: chain $k no longer ends on its last flop"
+
+    # the scan_out buffer moves to the new last flop
+    set out_buffer [$block findInst "scan_out_buffer_$k"]
+    set buffer_input [$out_buffer findITerm A]
+    set old_net [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $previous_net
+    if {$old_net ne "NULL" && [llength [$old_net getITerms]] <= 1 && [llength [$old_net getBTerms]] == 0} {
+        set remaining [$old_net getITerms]
+        if {[llength $remaining] == 0 || ![[lindex $remaining 0] isOutputSignal]} {
+            odb::dbNet_destroy $old_net
+        }
     }
+    set last_box [$previous_inst getBBox]
+    $out_buffer setLocation [$last_box xMin] [$last_box yMin]
+
     for {set i 1} {$i < [llength $ordered]} {incr i} {
         if {[lindex $ordered $i 1] ne [lindex $ordered [expr {$i - 1}] 1]} {
             incr after
         }
     }
 }
-puts "scan_order: $chain_count chains, scan inputs fed from another leaf: $before before, $after after"
+set dbu [$block getDbUnitsPerMicron]
+puts "scan_order: $chain_count chains of $shortest to $longest flops from [dict size $leaves] leaves (largest $largest_leaf flops)"
+puts "scan_order: scan inputs fed from another leaf: $before before, $after after"
+puts [format "scan_order: flop-to-flop scan path %.0f um before, %.0f um after" [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
 puts "scan_order: lockup latches: $total_lockups_before before, $lockup_count after; $swept repeaters left without a load removed"
