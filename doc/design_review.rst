@@ -139,3 +139,33 @@ The combiner's ring store and read window were reviewed from the requirements an
      - the unit interface says that steps at and above ``cb_count`` are undefined and ignored by the buffer
      - not covered: no run forces those lanes
 
+Review of the decoder rework
+----------------------------
+
+The decoder's halved 10-bit path metrics, the compare beside the adders, the shifting row register and the gated reversal register were reviewed from the requirements and the changed plan alone. Decisions of the halved rule matched the 11-bit rule over 600 worked blocks of 13 to 64 steps, and blocks of 31 to 33 and 64 steps passed the row and second-row timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - six zero soft-bit pairs, then (-31, -31): read as one gap per butterfly, the text picks the even predecessor at state 32 where the odd one is right, and 211 of 300 noisy blocks decode differently
+     - low
+     - the specification gives the gap of each output and defines the code as 2 a + b
+     - ``formats`` and ``workload`` runs (the RTL decides per output)
+   * - D2
+     - the cell budget left out the carry-save row of each three-operand compare (about 1,920 cells), its breakdown did not add up to the total, and it said that 7,500 cannot hold the flip-flops and add-compare-select units, which come to about 6,700
+     - low
+     - budget restated at about 11,560 cells, 0.91 times at commit d90ca3e, with a breakdown that sums to the synthesized count
+     - flat synthesis at commit d90ca3e
+   * - D3
+     - random noisy blocks never reach the top path-metric bit: a decoder one bit too narrow passed all 300 of them, and returns bits 0 and 43 set on a 64-step block of (-31, -31)
+     - low
+     - a 64-step block of soft bits (-31, -31) in the bench
+     - not covered yet
+

@@ -75,7 +75,7 @@ The combiner holds the copy sum of one 20 MHz symbol at its largest, 24 rows by 
 
 The RU map builder keeps one context per queue. A context holds the RU allocation subfields of one content channel, eight 8-bit codes at EHT 320 MHz, or four codes and the center 26-tone bit for HE, so the 64 contexts take 4,096 bits and the four pipeline stages about 580 more. None of these fields belongs to a radio or a PPDU as a whole. The codes and the center bit differ between the content channels of one PPDU, the non-OFDMA user count shares the bits of subfield 0, and format, bandwidth and mode come with the metadata of every block. Two clock gates per context and four stage gates (132 in all) take the place of hold multiplexers. The read port is a 64-way and-or of 64 bits, about 4,100 cells, and the count decoders, code maps, running sums, RU and MRU tables and index arithmetic take about 2,000. With buffers at about 10%, the budget is about 12,100 cells. Flat synthesis at commit eebe46f gives 11,992 cells (4,676 flops, 132 clock gates, 1,342 buffers and inverters), so the unit keeps its design.
 
-Each Viterbi decoder keeps 1,266 state bits: 640 path-metric bits, the 64-bit decision register, the 384-bit row register, 48 bits of branch metrics and gaps, the 64-bit reversal register with the 6-bit traceback state, and 60 bits of counters and control. Its arithmetic is 64 add-compare-select units, each with a 10-bit compare that keeps only its sign and a 10-bit select, and 96 candidate adders of an 8-bit branch metric into a 10-bit metric (two for each unit of codes 1 and 2, one for each unit of codes 0 and 3). At three cells for a full-adder bit and two for a compare or select bit (the flip-flops give only an inverted output, so a select bit takes two cells), the adders need 2,880 cells and the compares and selects 2,560. The row's step selection costs two cells for each of 372 bits, about 750, whether it is a 32-way select or a shift, and the branch metrics, the traceback's 64-way decision select and the control add about 450. With the 15% of buffers and inverters that the flow's synthesis inserts, the derived budget is about 9,300 cells per decoder. The first plan's 7,500 cannot hold the flip-flops and the add-compare-select units together. Flat synthesis of commit d90ca3e gives 10,511 to 10,522 cells per decoder (1,266 flip-flops, about 8,930 logic cells), 1.13 times the derived budget.
+Each Viterbi decoder keeps 1,266 state bits: 640 path-metric bits, the 64-bit decision register, the 384-bit row register, 48 bits of branch metrics and gaps, the 64-bit reversal register with the 6-bit traceback state, and 60 bits of counters and control. Its arithmetic is 64 add-compare-select units, each with a 10-bit compare that keeps only its sign and a 10-bit select, and 96 candidate adders of an 8-bit branch metric into a 10-bit metric (two for each unit of codes 1 and 2, one for each unit of codes 0 and 3). At three cells for a full-adder bit and two for a compare or select bit (the flip-flops give only an inverted output, so a select bit takes two cells), the adders need 2,880 cells and the compares and selects 2,560. Each compare takes three operands (the two metrics and the gap), so a carry-save row of 10 bits stands before its sign, about 1,920 cells over the 64 units. The row's step selection costs two cells for each of 372 bits, about 750, whether it is a 32-way select or a shift, and the branch metrics, the traceback's 64-way decision select and the control add about 450. With the 15% of buffers and inverters that the flow's synthesis inserts, the derived budget is about 11,560 cells per decoder. The first plan's 7,500 holds the flip-flops and the add-compare-select units (about 6,700 cells), but not the carry-save rows, the row's step selection and the buffers. Flat synthesis of commit d90ca3e gives 10,511 to 10,522 cells per decoder (about 8,930 cells of logic and flip-flops, 1,266 of them flip-flops, and about 1,580 buffers and inverters), 0.91 times the derived budget.
 
 Soft-bit buffer
 ---------------
@@ -110,7 +110,7 @@ Viterbi decoder
 
 Each decoder computes the branch metrics of a step into registers, updates 64 path metrics of 10 bits in one cycle with modulo arithmetic, and writes the 64 decision bits of each step into its own 128x64 register file. The four branch metrics of a step, +-A +-B, share one parity, and an amount added to every candidate of a step changes no decision. Each metric is therefore taken less that of code 3 (A + B) and halved, which gives 0 for code 3, -B for code 2, -A for code 1 and -A - B for code 0. Halving divides every difference between path metrics or candidates exactly by two. The full-scale branch metrics range over -62 to +62, so the path-metric spread stays below 6 x 124 = 744 and two candidates of one compare differ by less than 744 + 124 = 868. Halved, that is 434, inside the 512 that a 10-bit modulo compare allows. The halving is what makes 10 bits enough. Without it, soft bits of -31 on both lanes from the start of a block make two candidates differ by 620 at step 6, beyond a 10-bit compare of the full-scale metrics.
 
-Beside the three nonzero branch metrics, the branch-metric stage registers the gaps, gap c being metric c less metric 3 - c (A + B, A - B and B - A for codes 3, 2 and 1, and for code 0 its own metric). A butterfly compares its two candidates by the sign of the even metric less the odd metric plus the gap of its code, which equals the candidates' difference modulo 1,024. The compare then runs beside the candidate adders instead of after them, so the loop holds one carry chain and a carry-save stage rather than two carry chains. The butterflies of codes 0 and 3 take one of their two branch metrics as zero and need only one candidate adder for each output.
+Beside the three nonzero branch metrics, the branch-metric stage registers the gaps, gap c being metric c less metric 3 - c (A + B, A - B and B - A for codes 3, 2 and 1, and for code 0 its own metric). The code of a branch is 2 a + b for its coded bits a and b. A butterfly whose even predecessor takes code c into its low output, and so code 3 - c into its high output, decides the low output by the sign of the even metric less the odd metric plus gap c, and the high output by the same difference plus gap 3 - c. Each sum equals that output's candidate difference modulo 1,024. The compare then runs beside the candidate adders instead of after them, so the loop holds one carry chain and a carry-save stage rather than two carry chains. The butterflies of codes 0 and 3 take one of their two branch metrics as zero and need only one candidate adder for each output.
 
 The row register holds the 32 lane pairs of the current row and shifts down one pair at every step, so the branch metrics always take pair 0 and the row needs no 32-way select. The top pair loads the bus at every edge of the row clock, and what it takes while shifting never reaches pair 0 within the row. Entries 0 to 63 and 64 to 127 alternate between consecutive blocks, so the traceback of one block runs while the next block's add-compare-select runs. A block never starts while the traceback that still has to read its half is running, and an RTL assertion checks that no decision entry is written before it is read. Both register-file clocks are the decoder's gated core clock. Traceback yields one bit a cycle in reverse order, and a 64-bit register on its own clock gate turns it around.
 
