@@ -34,6 +34,7 @@ module sigx_softbuf #(
   logic [5:0]   header_next_queue;
   logic [63:0]  header_next_select;
   logic         header_load;
+  logic         stage_load;
   logic         header_known;
   logic [6:0]   header_blocks;
   logic         header_odd;
@@ -44,6 +45,7 @@ module sigx_softbuf #(
   logic [6:0]   fill_blocks;
   logic         fill_odd;
   logic [5:0]   head_queue;
+  logic [63:0]  head_select;
   logic [6:0]   head_blocks;
   logic         head_odd;
   logic [63:0]  count_valid;
@@ -118,6 +120,7 @@ module sigx_softbuf #(
     .header_next_queue  (header_next_queue),
     .header_next_select (header_next_select),
     .header_load        (header_load),
+    .stage_load         (stage_load),
     .header_known       (header_known),
     .header_blocks      (header_blocks),
     .header_odd         (header_odd),
@@ -184,6 +187,7 @@ module sigx_softbuf #(
     .header_next_queue  (header_next_queue),
     .header_next_select (header_next_select),
     .header_load        (header_load),
+    .stage_load         (stage_load),
     .header_known       (header_known),
     .header_blocks      (header_blocks),
     .header_odd         (header_odd),
@@ -194,6 +198,7 @@ module sigx_softbuf #(
     .fill_blocks        (fill_blocks),
     .fill_odd           (fill_odd),
     .head_queue         (head_queue),
+    .head_select        (head_select),
     .head_blocks        (head_blocks),
     .head_odd           (head_odd)
   );
@@ -228,6 +233,7 @@ module sigx_softbuf #(
     .count_valid       (count_valid),
     .count_waiting     (count_waiting),
     .head_queue        (head_queue),
+    .head_select       (head_select),
     .head_blocks       (head_blocks),
     .head_odd          (head_odd),
     .request_valid     (request_valid),

@@ -24,6 +24,7 @@ module sigx_softbuf_count (
   input  logic [5:0]  header_next_queue,
   input  logic [63:0] header_next_select,
   input  logic        header_load,
+  input  logic        stage_load,
   output logic        header_known,
   output logic [6:0]  header_blocks,
   output logic        header_odd,
@@ -34,6 +35,7 @@ module sigx_softbuf_count (
   output logic [6:0]  fill_blocks,
   output logic        fill_odd,
   input  logic [5:0]  head_queue,
+  input  logic [63:0] head_select,
   output logic [6:0]  head_blocks,
   output logic        head_odd
 );
@@ -64,7 +66,15 @@ module sigx_softbuf_count (
   logic [63:0]  minus_one_entries;
   logic [7:0]   arrival_value;
   logic [7:0]   header_next_entry;
+  logic [6:0]   stage_blocks;
+  logic         stage_odd;
   logic [6:0]   request_common_slot;
+  logic [63:0]  arrival_select;
+  logic [63:0]  request_select;
+  logic [63:0]  header_select;
+  logic [63:0]  fill_next_select;
+  logic [63:0]  fill_select;
+  logic [7:0]   head_entry;
 
   // count return register
   always_ff @(posedge clk) begin
@@ -78,16 +88,27 @@ module sigx_softbuf_count (
     arrival_count <= uc_count;
   end
 
+  // queue decodes, so that the per-queue reads are and-or trees
+  always_comb begin
+    for (int q = 0; q < 64; q++) begin
+      arrival_select[q] = arrival_queue == 6'(q);
+      request_select[q] = request_queue == 6'(q);
+      header_select[q] = header_queue == 6'(q);
+      fill_next_select[q] = fill_next_queue == 6'(q);
+      fill_select[q] = fill_queue == 6'(q);
+    end
+  end
+
   // user fields left for the user blocks
   always_comb begin
     users = arrival_invalid ? 7'd0 : arrival_count;
-    if (minus_one[arrival_queue] && users != 7'd0) begin
+    if (|(minus_one & arrival_select) && users != 7'd0) begin
       users = users - 7'd1;
     end
   end
 
   // a count with none outstanding is ignored
-  assign arrival_taken = arrival_valid && count_waiting[arrival_queue];
+  assign arrival_taken = arrival_valid && |(count_waiting & arrival_select);
 
   // next state, which the registered reads below also take
   always_comb begin
@@ -102,14 +123,14 @@ module sigx_softbuf_count (
     if (arrival_taken) begin
       waiting_next[arrival_queue] = 1'b0;
       valid_next[arrival_queue] = 1'b1;
-      if (fill_requested[arrival_queue]) begin
+      if (|(fill_requested & arrival_select)) begin
         pending_next[arrival_queue] = 1'b1;
       end
     end
     if (request_valid) begin
       waiting_next[request_queue] = 1'b1;
       valid_next[request_queue] = 1'b0;
-      if (fill_common_valid[request_queue] && request_common_slot == request_slot) begin
+      if (|(fill_common_valid & request_select) && request_common_slot == request_slot) begin
         requested_next[request_queue] = 1'b1;
         common_valid_next[request_queue] = 1'b0;
       end
@@ -191,7 +212,15 @@ module sigx_softbuf_count (
   );
 
   assign minus_one = minus_one_entries;
-  assign request_common_slot = slot_entries[7 * request_queue +: 7];
+
+  always_comb begin
+    request_common_slot = '0;
+    head_entry = '0;
+    for (int q = 0; q < 64; q++) begin
+      request_common_slot = request_common_slot | (slot_entries[7 * q +: 7] & {7{request_select[q]}});
+      head_entry = head_entry | (user_entries[8 * q +: 8] & {8{head_select[q]}});
+    end
+  end
 
   // read ports, registered: each is read from the next state for the queue that its stage holds next.
   // a ppdu start clears its queue's count late in the cycle, so it is applied after the read
@@ -203,12 +232,12 @@ module sigx_softbuf_count (
       if (header_load) begin
         header_known <= |(known_early & header_next_select) && !(ppdu_started && ppdu_queue == header_next_queue);
       end else begin
-        header_known <= known_early[header_queue] && !(ppdu_started && ppdu_queue == header_queue);
+        header_known <= |(known_early & header_select) && !(ppdu_started && ppdu_queue == header_queue);
       end
       if (fill_load) begin
-        fill_known <= known_early[fill_next_queue] && !(ppdu_started && ppdu_queue == fill_next_queue);
+        fill_known <= |(known_early & fill_next_select) && !(ppdu_started && ppdu_queue == fill_next_queue);
       end else begin
-        fill_known <= known_early[fill_queue] && !(ppdu_started && ppdu_queue == fill_queue);
+        fill_known <= |(known_early & fill_select) && !(ppdu_started && ppdu_queue == fill_queue);
       end
     end
   end
@@ -233,12 +262,25 @@ module sigx_softbuf_count (
     end
   end
 
+  // the header stage keeps its symbol's count, so the assembler takes it without a read of its own
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      if (arrival_taken && arrival_queue == header_queue) begin
+        {stage_blocks, stage_odd} <= arrival_value;
+      end else begin
+        {stage_blocks, stage_odd} <= {header_blocks, header_odd};
+      end
+    end else if (arrival_taken && arrival_queue == fill_next_queue) begin
+      {stage_blocks, stage_odd} <= arrival_value;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (fill_load) begin
       if (arrival_taken && arrival_queue == fill_next_queue) begin
         {fill_blocks, fill_odd} <= arrival_value;
       end else begin
-        {fill_blocks, fill_odd} <= user_entries[8 * fill_next_queue +: 8];
+        {fill_blocks, fill_odd} <= {stage_blocks, stage_odd};
       end
     end else if (arrival_taken && arrival_queue == fill_queue) begin
       {fill_blocks, fill_odd} <= arrival_value;
@@ -250,7 +292,7 @@ module sigx_softbuf_count (
     if (arrival_taken && arrival_queue == head_queue) begin
       {head_blocks, head_odd} <= arrival_value;
     end else begin
-      {head_blocks, head_odd} <= user_entries[8 * head_queue +: 8];
+      {head_blocks, head_odd} <= head_entry;
     end
   end
 

@@ -13,6 +13,7 @@ module sigx_softbuf_dispatch #(
   input  logic [63:0]             count_valid,
   input  logic [63:0]             count_waiting,
   output logic [5:0]              head_queue,
+  output logic [63:0]             head_select,
   input  logic [6:0]              head_blocks,
   input  logic                    head_odd,
   output logic                    request_valid,
@@ -154,7 +155,10 @@ module sigx_softbuf_dispatch #(
         group = 3'(g);
       end
     end
-    group_bits = bits[8 * group +: 8];
+    group_bits = '0;
+    for (int g = 0; g < 8; g++) begin
+      group_bits = group_bits | (bits[8 * g +: 8] & {8{group == 3'(g)}});
+    end
     member = 3'd0;
     for (int m = 7; m >= 0; m--) begin
       if (group_bits[m]) begin
@@ -324,6 +328,7 @@ module sigx_softbuf_dispatch #(
   end
 
   assign head_queue = pick_queue;
+  assign head_select = pick_select;
   assign head_free = second_valid && !second_start && !keep;
   assign head_free_slot = second_slot;
 
@@ -399,7 +404,14 @@ module sigx_softbuf_dispatch #(
   // list updates
   assign pop_head = same_queue_push && last_entry ? push_slot : follow;
   assign next_index = is_common(head_block_class) ? 7'd0 : index + 7'd1;
-  assign push_tail = tail_entries[7 * push_queue +: 7];
+
+  always_comb begin
+    push_tail = '0;
+    for (int q = 0; q < 64; q++) begin
+      push_tail = push_tail | (tail_entries[7 * q +: 7] & {7{push_select[q]}});
+    end
+  end
+
   assign third_class = block_entries[10 * third_head +: 3];
 
   always_comb begin

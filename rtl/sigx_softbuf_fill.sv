@@ -13,6 +13,7 @@ module sigx_softbuf_fill (
   output logic [5:0]   header_next_queue,
   output logic [63:0]  header_next_select,
   output logic         header_load,
+  output logic         stage_load,
   input  logic         header_known,
   input  logic [6:0]   header_blocks,
   input  logic         header_odd,
@@ -204,7 +205,10 @@ module sigx_softbuf_fill (
         group = 3'(g);
       end
     end
-    group_bits = bits[8 * group +: 8];
+    group_bits = '0;
+    for (int g = 0; g < 8; g++) begin
+      group_bits = group_bits | (bits[8 * g +: 8] & {8{group == 3'(g)}});
+    end
     member = 3'd0;
     for (int m = 7; m >= 0; m--) begin
       if (group_bits[m]) begin
@@ -608,6 +612,7 @@ module sigx_softbuf_fill (
   assign header_next_queue = next_entry_queue;
   assign header_next_select = next_entry_select;
   assign header_load = state_load;
+  assign stage_load = entry_advance;
   assign touch_queue = touch_candidate;
 
   // header stage: symbol sequence and block lengths
@@ -901,8 +906,11 @@ module sigx_softbuf_fill (
     end
     spill = {2'd0, header_avail} > work_row_room && work_beyond >= 8'sd8;
     rotation = row_offset[2:0] - header_offset;
-    for (int i = 0; i < 8; i++) begin
-      rotated[12 * i +: 12] = header_steps[12 * ((i - int'(rotation)) & 7) +: 12];
+    rotated = '0;
+    for (int r = 0; r < 8; r++) begin
+      for (int i = 0; i < 8; i++) begin
+        rotated[12 * i +: 12] = rotated[12 * i +: 12] | (header_steps[12 * ((i - r) & 7) +: 12] & {12{rotation == 3'(r)}});
+      end
     end
     // lane p is written when its distance from the row offset is below all three limits
     for (int p = 0; p < 32; p++) begin

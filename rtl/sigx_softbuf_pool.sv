@@ -33,7 +33,10 @@ module sigx_softbuf_pool (
       group_any[g] = |free_map[8 * g +: 8];
     end
     group = lowest_of_sixteen(group_any);
-    group_bits = free_map[8 * group +: 8];
+    group_bits = '0;
+    for (int g = 0; g < 16; g++) begin
+      group_bits = group_bits | (free_map[8 * g +: 8] & {8{group == 4'(g)}});
+    end
     member = lowest_of_eight(group_bits);
     found = |group_any;
   end
@@ -73,15 +76,8 @@ module sigx_softbuf_pool (
   end
 
   always_comb begin
-    returned = '0;
-    if (read_free) begin
-      returned[read_free_slot] = 1'b1;
-    end
-    if (head_free) begin
-      returned[head_free_slot] = 1'b1;
-    end
-    if (fill_free) begin
-      returned[fill_free_slot] = 1'b1;
+    for (int n = 0; n < 128; n++) begin
+      returned[n] = (read_free && read_free_slot == 7'(n)) || (head_free && head_free_slot == 7'(n)) || (fill_free && fill_free_slot == 7'(n));
     end
   end
 
