@@ -84,14 +84,17 @@ module sigx_softbuf_count (
       arrival_valid <= uc_valid;
     end
     arrival_queue <= uc_queue;
+    for (int q = 0; q < 64; q++) begin
+      arrival_select[q] <= uc_queue == 6'(q);
+    end
     arrival_invalid <= uc_invalid;
     arrival_count <= uc_count;
   end
 
-  // queue decodes, so that the per-queue reads are and-or trees
+  // queue decodes, so that the per-queue reads are and-or trees; the arrival's is registered,
+  // since whether a count is taken fans out to every count state
   always_comb begin
     for (int q = 0; q < 64; q++) begin
-      arrival_select[q] = arrival_queue == 6'(q);
       request_select[q] = request_queue == 6'(q);
       header_select[q] = header_queue == 6'(q);
       fill_next_select[q] = fill_next_queue == 6'(q);
