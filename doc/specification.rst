@@ -66,6 +66,11 @@ The worst case is eight radios of back-to-back 320 MHz EHT MU PPDUs at EHT-SIG M
 
 A decoder is busy for the block length plus two row fetches of 5 cycles each, so a stream of 54-step user blocks gives 54 / 64 = 0.84 steps a cycle per decoder. Four decoders give about 3,400 steps per 1,000 cycles and three about 2,500, against the requirement of 1,700. With ``ing_tvalid`` held high the same traffic offers 104 steps per 28 cycles (3,700 per 1,000), so the decoders and not ingress, combiner or buffer writes set the sustained rate.
 
+Cell budgets
+------------
+
+The soft-bit buffer's budget follows from the state that its function holds and from the reads of that state. It holds about 12,000 bits: 64 queue states of 74 bits (4,736 with the open flag), the dispatch lists (a 7-bit head, tail and block number, a 3-bit head class and a list flag for each queue, and a 7-bit link and a 10-bit length and class for each slot, 3,776 in all), the user-block counts with their flags (21 bits a queue, 1,344), the pool's 128 free flags, the row assembly, write row and capture registers (1,270) and the three chunk stages ahead of the assembler with its context (about 700). Each of the 704 table entries is written through a clock gate of its own. A table read costs about 0.8 cells per bit and entry in ASAP7, as measured on the queue table's one-hot and-or read. The queue table is read once at full width, the counts three times (8, 8 and 7 bits), the per-queue lists at 28 bits and the per-slot lists at 20 bits, 10,560 bits and entries in all, or about 8,400 cells. The searches over 64 queues and 128 slots take about 1,500 cells, and slicing, row assembly, write enables and flags about 6,200, an estimate from their structures. Flat synthesis adds buffers and inverters at about 13% of all cells, which brings the budget to about 33,000 cells. It replaces the first plan's 4,000, which could not hold the queue states alone. The PPDU fields of a queue state (time stamp, format, bandwidth, mode, MCS, DCM and user count, 46 of its 74 bits) are kept for every queue rather than for every radio, because the symbol sequence rule (:doc:`interface`, Symbol sequence) is applied per queue and nothing orders the PPDUs of one radio's content channels, so a table per radio would append or drop symbols differently whenever two queues of a radio hold different PPDUs. Flat synthesis at commit 20a1bc1 gives the buffer 40,415 cells, 12,682 of them flip-flops, which is 1.2 times the budget.
+
 Soft-bit buffer
 ---------------
 
