@@ -77,9 +77,6 @@ The RU map builder keeps one context per queue. A context holds the RU allocatio
 
 Each Viterbi decoder keeps 1,266 state bits: 640 path-metric bits, the 64-bit decision register, the 384-bit row register, 48 bits of branch metrics and gaps, the 64-bit reversal register with the 6-bit traceback state, and 60 bits of counters and control. Its arithmetic is 64 add-compare-select units, each with a 10-bit compare that keeps only its sign and a 10-bit select, and 96 candidate adders of an 8-bit branch metric into a 10-bit metric (two for each unit of codes 1 and 2, one for each unit of codes 0 and 3). At three cells for a full-adder bit and two for a compare or select bit (the flip-flops give only an inverted output, so a select bit takes two cells), the adders need 2,880 cells and the compares and selects 2,560. Each compare takes three operands (the two metrics and the gap), so a carry-save row of 10 bits stands before its sign, about 1,920 cells over the 64 units. The row's step selection costs two cells for each of 372 bits, about 750, whether it is a 32-way select or a shift, and the branch metrics, the traceback's 64-way decision select and the control add about 450. With the 15% of buffers and inverters that the flow's synthesis inserts, the derived budget is about 11,560 cells per decoder. The first plan's 7,500 holds the flip-flops and the add-compare-select units (about 6,700 cells), but not the carry-save rows, the row's step selection and the buffers. Flat synthesis of commit d90ca3e gives 10,511 to 10,522 cells per decoder (about 8,930 cells of logic and flip-flops, 1,266 of them flip-flops, and about 1,580 buffers and inverters), 0.91 times the derived budget.
 
-Cell budgets
-------------
-
 The soft-bit buffer's budget follows from the state that its function holds and from the reads of that state. It holds about 12,000 bits: 64 queue states of 74 bits (4,736 with the open flag), the dispatch lists (a 7-bit head, tail and block number, a 3-bit head class and a list flag for each queue, and a 7-bit link and a 10-bit length and class for each slot, 3,776 in all), the user-block counts with their flags (21 bits a queue, 1,344), the pool's 128 free flags, the row assembly, write row and capture registers (1,270) and the three chunk stages ahead of the assembler with its context (about 700). Each of the 704 table entries is written through a clock gate of its own. A table read costs about 0.8 cells per bit and entry in ASAP7, as measured on the queue table's one-hot and-or read. The queue table is read once at full width, the counts three times (8, 8 and 7 bits), the per-queue lists at 28 bits and the per-slot lists at 20 bits, 10,560 bits and entries in all, or about 8,400 cells. The searches over 64 queues and 128 slots take about 1,500 cells, and slicing, row assembly, write enables and flags about 6,200, an estimate from their structures. Flat synthesis adds buffers and inverters at about 13% of all cells, which brings the budget to about 33,000 cells. It replaces the first plan's 4,000, which could not hold the queue states alone. The PPDU fields of a queue state (time stamp, format, bandwidth, mode, MCS, DCM and user count, 46 of its 74 bits) are kept for every queue rather than for every radio, because the symbol sequence rule (:doc:`interface`, Symbol sequence) is applied per queue and nothing orders the PPDUs of one radio's content channels, so a table per radio would append or drop symbols differently whenever two queues of a radio hold different PPDUs. Flat synthesis at commit 20a1bc1 gives the buffer 40,415 cells, 12,682 of them flip-flops, which is 1.2 times the budget.
 
 Soft-bit buffer
