@@ -106,5 +106,14 @@ Every run of the flow that decided something, newest last. Slack is setup slack 
      - not run
      - not run
      - 17,708 um2 of synthesized cells, die 159.84 x 319.68 um
+   * - 11
+     - 56627e0 (RTL of run 10, scan order by leaf)
+     - global routing; detailed routing not run
+     - -18.3 at global route after repair (-324.3 before); -33.3 after the tree; -4.82 at placement, as run 10
+     - -0.09 at global route
+     - -46.6 ps on 4 endpoints at global route (lockups); +9.6 ps after the tree, with one round of hold repair
+     - 0
+     - not run
+     - 30,316 um2 after the tree (62%), die 159.84 x 319.68 um
 
-Slack of run 3 is after the clock tree, with propagated clocks and estimated wires; of runs 4 and 10, after placement with ideal clocks; of runs 5 to 9, at global route with propagated clocks and global-route wires. Records: :doc:`trial_placement` (run 1), :doc:`buffer_rework` (run 2), :doc:`first_pass` (run 3), :doc:`placement_fixes` (run 4), :doc:`full_rebuild` (run 5), :doc:`first_route` (run 6), :doc:`first_signoff` (run 7), :doc:`macro_clock_rebuild` (run 7's whole sign-off and run 8), :doc:`flat_synthesis` (runs 9 and 10).
+Slack of run 3 is after the clock tree, with propagated clocks and estimated wires; of runs 4 and 10, after placement with ideal clocks; of runs 5 to 9, at global route with propagated clocks and global-route wires. Records: :doc:`trial_placement` (run 1), :doc:`buffer_rework` (run 2), :doc:`first_pass` (run 3), :doc:`placement_fixes` (run 4), :doc:`full_rebuild` (run 5), :doc:`first_route` (run 6), :doc:`first_signoff` (run 7), :doc:`macro_clock_rebuild` (run 7's whole sign-off and run 8), :doc:`flat_synthesis` (runs 9 and 10), :doc:`leaf_order` (run 11).
