@@ -113,6 +113,35 @@ foreach entry $macro_clocks {
     }
     set reason "beside the leaf of [$flop getName]"
 
+    # a register behind a clock gate: the net of the tree that feeds its gate, so that the macro's edge comes
+    # a little before the register's. run 12 took the nearest net instead, a leaf, and its write data missed
+    # hold by up to 142.7 ps at 594 macro pins
+    if {[lsearch -exact $tree $source] < 0} {
+        set above $source
+        for {set step 0} {$step < 20 && $above ne "NULL" && [lsearch -exact $tree $above] < 0} {incr step} {
+            set driver NULL
+            foreach other [$above getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            set input NULL
+            if {$driver ne "NULL"} {
+                set master [[$driver getMaster] getName]
+                if {[string match ICG* $master]} {
+                    set input [$driver findITerm CLK]
+                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                    set input [$driver findITerm A]
+                }
+            }
+            set above [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        }
+        if {$above ne "NULL" && [lsearch -exact $tree $above] >= 0} {
+            set source $above
+            set reason "above the clock gate of [$flop getName]"
+        }
+    }
+
     # otherwise the net of the tree whose driver is nearest the pin
     if {[lsearch -exact $tree $source] < 0} {
         set pin_box [$iterm getBBox]
