@@ -10,76 +10,72 @@ The specification is in [doc/](doc/specification.rst), with the port-level inter
 
 ## Status
 
-Not signed off. The trial-netlist milestone is closed, and so is the first full pass: run 7, a rebuild of the frozen RTL from an empty build folder, reaches a final database and GDS with every stage run once (scan, clock trees, global routing with setup and hold repair and no overflow, one detailed-route iteration, fill and stream-out), and a whole `signoff run` on it ran to the end. It fails in 12 checks (gatesim, size, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical) and passes 16 (size now passes on the flat netlist); each miss stands in [signoff/pending](signoff/pending) with its figure and cause. The route is dirty (55,071 DRC violations after the router's first iteration).
+Not signed off. Run 7 is still the only run with a final database, GDS and a whole `signoff run`, and it fails in 12 checks, each listed in [signoff/pending](signoff/pending). Since then the RTL has been reopened for its size, the flow has been changed where sign-off found faults, and each later run has gone further on a smaller design.
 
-The flow has changed since run 7 where its sign-off found faults: the clock-tree stage kept seven macro clock pins on another clock's tree, synthesis renamed state, 64 constant nets of 73 loads each, driven by inverters fed by tie cells, were left over the slew limit, since repair leaves nets behind ties alone, and the final stage's own timing did not read the extracted wires once a corner. Run 8, a rebuild with these fixes, has reached the router's first iteration (54,216 violations, 76 minutes on 12 threads). On its clock-tree database the equivalence, RTL and gate-level checks pass, where run 7's final database fails all three. A threshold-voltage ECO on the routed database, tried on run 7, takes setup from -35.3 ps to +0.4 ps. Run 8 has no final database or sign-off run ([runs/macro_clock_rebuild.rst](runs/macro_clock_rebuild.rst)).
+The combiner, the decoders and the soft-bit buffer have been reworked at the causes of their size. The combiner's copy-sum ring moves only on insert behind a clock gate per row, with a read window beside it (15,914 to 9,877 cells). Each decoder keeps halved path metrics in 10 bits, compares beside its candidate adders and shifts its row register (about 13,100 to 10,700). The buffer reads its tables through one-hot and-or trees instead of indexed shifters (43,487 to 40,466). The specification now derives each unit's cell budget from its state and ports, and the combiner and decoder changes were reviewed again from the requirements and the changed plan ([doc/design_review.rst](doc/design_review.rst)). Flat synthesis gives 106,975 cells, against 116,232 in run 9 ([runs/cell_counts.txt](runs/cell_counts.txt), run 12). That is still twice the requirements' estimate of about 50,000.
 
-Synthesis is now flat, so that constants and unused outputs cross the units' boundaries before mapping. The netlist falls from 171,604 to 116,241 cells, and sign-off's size check passes on it. The outline again follows the synthesized area at 52% utilization (157.14 x 314.28 um). Run 9, on commit 1ad9958, is a rebuild from synthesis with these settings. It has reached detailed routing: on its clock-tree database the equivalence, RTL and gate-level checks pass, and global routing ends with no overflow, setup at -39.2 ps on the 64 ingress data bits and hold met ([runs/flat_synthesis.rst](runs/flat_synthesis.rst)). Its RTL is older than the RU map's multiple-RU codes, which landed while it ran, so its layout does not hold them. Its router's first iteration, on 11 threads, reported 28,151 violations at 90% after 86 minutes and 42 GB, and had not ended when this landing was made, so run 9 has no final database. Run 10 takes the current RTL (commit 024b260, with the multiple-RU codes and the ingress enable rewritten) through the same flow: placement at -4.8 ps after repair, all 12 macro clock pins on their own tree, and setup after the tree's repair at -10.6 ps on a retire register, with hold repair still running at this landing.
+After the tree, the chains are now stitched again by clock leaf, so that a scan input is fed from its own leaf ([runs/leaf_order.rst](runs/leaf_order.rst)). Run 11 took hold repair after the tree from run 9's 7,906 delay cells in 63 minutes to one round of under 4 minutes, and its wire and lockup faults were fixed for run 12. Run 12, the current RTL, reached setup at -4.5 ps and hold at +8.6 ps after the tree with one round of hold repair; its global routing was running when this README was written. No run since run 7 has been routed in detail.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate, `workload` | at least 1,700 steps per 1,000 cycles | 2,313 | bench on RTL, commit 6603e9f |
-| soft-buffer read latency, `latency` | at most 4 cycles | 4 | bench on RTL, commit 6603e9f |
-| bench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, commit 220a426 |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | `signoff run --only mutants`, commit 220a426 |
-| line and branch coverage | 90% each | 99.3% of lines, 99.0% of branches | `signoff run --only coverage`, commit 220a426 |
-| synthesized cells | at most 150,000 (1.5 x the limits' 100,000); the requirements plan about 50,000 | 116,230 (172,585 in run 4) | run 9, `signoff run --only size` |
-| placed cells | about 50,000 | 116,707, of which 292 ties (186,648 and 19,188 in run 4) | run 9, `make cell-counts` |
-| utilization at floorplan | 52% | 52.16% | run 9 |
-| outline | twice as tall as wide | 157.14 x 314.28 um, from the synthesized area (172.8 x 345.6 um in runs 2 to 8) | run 9 |
-| core setup slack at placement, slow corner | at least -50 ps | -45.8 ps after electrical repair, +0.65 ps after setup repair | run 4 |
-| core setup slack at placement, run 9 | at least -50 ps | -143.7 ps after electrical repair, -0.00 ps after setup repair | run 9 |
-| SLVT share | at most 28% of cells | 10.0% after placement (3.5% in run 4) | run 9, `make cell-counts` |
-| scan chains | 32, balanced within 10% | 32 of 820 or 821 flops (0.1%), 350 lockup latches, ends within 12 um of the south edge | run 4, `scripts/scan_chains.py` |
+| sustained rate, `workload` | at least 1,700 steps per 1,000 cycles | 2,313 | bench on RTL, commit 02f6591 |
+| soft-buffer read latency, `latency` | at most 4 cycles | 4 | bench on RTL, commit 02f6591 |
+| bench runs | all pass | 12 of 12 | `make test` in a CI run on a clean clone, commit 02f6591 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | `make test`, commit 02f6591 |
+| line and branch coverage | 90% each | 99.3% of lines, 99.0% of branches | `make test`, commit 02f6591 |
+| synthesized cells | at most 150,000 (1.5 x the limits' 100,000); the requirements plan about 50,000 | 106,980 (116,230 in run 9, 172,585 in run 4) | run 12, `signoff run --only size` |
+| placed cells | about 50,000 | 107,777, of which 291 ties | run 12, `make cell-counts` |
+| utilization at floorplan | 52% | 51.87% | run 12 |
+| outline | twice as tall as wide | 155.52 x 311.04 um, from the synthesized area | run 12 |
+| core setup slack at placement, slow corner | at least -50 ps | -42.0 ps after electrical repair, +1.33 ps after setup repair | run 12 |
+| SLVT share | at most 28% of cells | 4.5% after placement | run 12, `make cell-counts` |
+| scan chains | 32, balanced within 10% | 32 of 836 or 837 flops (0.1%), 250 lockup latches, both ends within 20 um of the south edge | run 12's tree, `scripts/scan_chains.py` |
 | scan shift through every chain | all 32 | 32 of 32 on the stitched netlist (runs 3 and 4) | run 4, `scripts/scan_shift.py` |
-| no unknown control output after reset | none | none | `scripts/xcheck.py` on RTL |
-| setup and hold after the clock tree | not negative | setup -7.6 ps (TNS -21 ps), hold +8.8 ps at the fast corner, after 7,725 HB4 delay cells | runs 6 and 7 |
-| global-route overflow | none | 0 on every layer | run 7 |
-| setup and hold at global route | not negative | setup +0.12 ps after repair, -0.41 ps (TNS -0.74 ps) after hold repair; hold +9.27 ps | run 7 |
+| no unknown control output after reset | none | none | `scripts/xcheck.py` on RTL, commit 02f6591 (CI) |
+| setup and hold after the clock tree | not negative | setup -4.5 ps (TNS -10 ps), hold +8.6 ps, after one round of hold repair (513 s) | run 12 |
+| global-route overflow | none | 0 on every layer | runs 7, 9 and 11 |
+| setup and hold at global route | not negative | setup -18.3 ps (TNS -0.09 ns), hold -46.6 ps on 4 lockup endpoints | run 11 |
 | detailed routing | no DRC violation | 55,071 after the first iteration, the only one run | run 7 |
 | setup and hold on extracted wires | not negative | setup -35.3 ps at SS (158 endpoints), hold -9.6 ps at FF (9 endpoints) | run 7, `signoff run` |
 | gate-level bench on the final netlist | all pass | 0 of 12 (12 of 12 on the synthesized netlist) | run 7, `signoff run` |
-| gate-level bench on the clock-tree netlist | all pass | 24 of 24 (12 runs on each netlist) | run 8, `signoff run --only rtl,equiv,gatesim` on `4_1_cts.odb` |
-| equivalence and RTL match | pass | fail on run 7's final netlist (7 macro clock pins; 4,691 registers); pass on run 8's clock-tree netlist | runs 7 and 8, `signoff run` |
-| macro clock pins on their own clock's tree | 12 of 12 | 5 of 12 (run 7), 12 of 12 (run 8) | `make check-macro-clocks` |
+| gate-level bench on the clock-tree netlist | all pass | 24 of 24 (12 runs on each netlist) | run 9, `signoff run --only rtl,equiv,gatesim` on `4_1_cts.odb` |
+| equivalence and RTL match | pass | fail on run 7's final netlist (7 macro clock pins; 4,691 registers); pass on run 9's clock-tree netlist | runs 7 and 9, `signoff run` |
+| macro clock pins on their own clock's tree | 12 of 12 | 5 of 12 (run 7), 12 of 12 (runs 8 to 12) | `make check-macro-clocks` |
 | power and IR drop on the workload | IR drop at most 3% a rail | no figure: the workload fails on run 7's final netlist | run 7, `signoff run` |
-| slew at SS | at most 0.32 ns | 4,773 pins over, worst 1.115 ns (run 7); 4,737 on the placement estimate at global route (run 8, placed before the tie fix) | run 7, `signoff run`; run 8, `flow/global_route.tcl` |
+| slew at SS | at most 0.32 ns | 4,773 pins over, worst 1.115 ns (run 7); 39 on the placement estimate at global route (run 11) | run 7, `signoff run`; run 11, `flow/global_route.tcl` |
 | clock slew at TT | at most 60 ps | 34 of 26,611 clock pins over, worst 87.89 ps | run 7, `signoff run` |
 | setup after the threshold-voltage ECO | not negative | +0.38 ps (from -35.30 ps), hold unchanged at -9.56 ps, in the flow's timing | trial on run 7's final database, `flow/eco_vt.tcl` |
-| setup and hold at global route, run 9 | not negative | setup -39.2 ps (TNS -1.68 ns) on the ingress data bits, hold +10.0 ps, no overflow, no slew or capacitance miss on the estimate | run 9 |
-| equivalence, RTL match and gate-level bench on the clock-tree netlist, run 9 | pass | equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24 | run 9, `signoff run --only rtl,equiv,gatesim` on `4_1_cts.odb` |
-| signal layers | M1 to M7 | M2 to M7 set for routing estimates | run 4 |
+| signal layers | M1 to M7 | M2 to M7 set for routing estimates | runs 4 to 12 |
 
-Bench figures come from the commit that carries this README; run 3 is commit 56652f1, run 4 commit 6603e9f, run 5 commit e2ca0a0, run 6 commit 574eba7 (its detailed-route stage d30d19f), run 7 commit 6c5a0ca (its final stage 2009d64 and the commit after it; its whole sign-off run with the configuration of 7cafbed), and run 8 commit 7cafbed up to the tree repair ([runs/runs.rst](runs/runs.rst)). The decoder count is 3 (nine SRAMs): no decoder count brings the design near 50,000 cells, and three decoders sustain the rate.
+Bench figures come from the commit that carries this README unless a row names another. Run 7 is commit 6c5a0ca (its final stage 2009d64 and the commit after it; its whole sign-off run with the configuration of 7cafbed), run 9 commit 1ad9958, run 11 commit 56627e0, and run 12 commit efbe80d to placement and commit 10759e4 from the tree on ([runs/runs.rst](runs/runs.rst)). The decoder count is 3 (nine SRAMs): no decoder count brings the design near 50,000 cells, and the combiner, not the decoders, sets the sustained rate.
 
 ### RTL freeze
 
-The RTL was frozen at commit 6603e9f, and is open again for the size, the route that does not fit this machine and the missing EHT multiple-RU codes. Until it is frozen again, `flow/floorplan.tcl` derives the outline from each synthesized netlist: 52% utilization with the height twice the width. Run 9 measured 16,844 um2 of synthesized cells and 7,865 um2 of macros, which gives a die of 157.14 x 314.28 um (runs 2 to 8 used 172.8 x 345.6 um from run 4's area).
+The RTL was frozen at commit 6603e9f, and is open again for the size, the route that does not fit this machine and the missing EHT multiple-RU codes. Until it is frozen again, `flow/floorplan.tcl` derives the outline from each synthesized netlist: 52% utilization with the height twice the width. Run 12 measured 16,188 um2 of synthesized cells and 7,865 um2 of macros, which gives a die of 155.52 x 311.04 um.
 
 ### Closed
 
-Specification and review table, reference model and case generator, full RTL, self-checking testbench with twelve runs, coverage in CI, constraints for both modes and the flow's own SDC, the kit script, and the flow through placement with its CI gate and floorplan check (issue of the trial netlist). Scan stitching with lockup latches, the scan shift simulation and chain check, the SLVT and unknown-state checks, the clock tree with the macro clock pins on the register tree, the SDC read again after the tree, repair at both corners, and the clock report (`make clock-report`). Scan chains ordered by clock net inside each window, and hold repair in rounds with the HB delay cells, which closes hold after the tree and at global routing (run 6). Every stage to a final database and GDS, the hand-off views, the own checks on the final database (scan chains and shift, SLVT share, clock report) and a whole `signoff run` that ran to the end (run 7), with each miss listed (issue of the first full pass). The macro clock check with its self-test in CI. Flat synthesis, which brings the netlist within sign-off's size check (116,230 cells in run 9), with cell counts and the layout picture by unit (`make cell-counts`, `scripts/layout_picture.py`). The EHT multiple-RU codes in the RU map, except 2x996+484. Every register read by AHB in the first cycle after each reset ends. The withdrawn-shape check with its self-test in CI, and the macro places of the rebank note written from the database (`make macro-table`).
+Specification and review table, reference model and case generator, full RTL, self-checking testbench with twelve runs, coverage in CI, constraints for both modes and the flow's own SDC, the kit script, and the flow through placement with its CI gate and floorplan check (issue of the trial netlist). Scan stitching with lockup latches, the scan shift simulation and chain check, the SLVT and unknown-state checks, the clock tree with the macro clock pins on the register tree, the SDC read again after the tree, repair at both corners, and the clock report (`make clock-report`). Hold repair in rounds with the HB delay cells (run 6). Every stage to a final database and GDS, the hand-off views, the own checks on the final database and a whole `signoff run` that ran to the end (run 7), with each miss listed (issue of the first full pass). The macro clock check with its self-test in CI. Flat synthesis within sign-off's size check, with cell counts and the layout picture by unit (`make cell-counts`, `scripts/layout_picture.py`). The EHT multiple-RU codes in the RU map, except 2x996+484, with cases for the large MRUs. Every register read by AHB in the first cycle after each reset ends. The withdrawn-shape check with its self-test in CI, and the macro places of the rebank note written from the database (`make macro-table`). The cell budgets of the combiner, decoders, RU map and soft-bit buffer, with the combiner and decoder reworks and their reviews. The chains stitched again by clock leaf after the tree. The hand-off views with the SDC of both modes, and integration notes with pins, grid, resets, chains and views.
 
 ### Open
 
 Each is listed in [signoff/pending](signoff/pending) or below.
 
-- Run 7's whole `signoff run` fails in size, equiv, rtl, gatesim, power, ir, lvs, routing, drc, electrical, clocks and slack, each with its figure and cause in [signoff/pending](signoff/pending). Lock, design, bench, structure, coverage, grid, crossings, placement, macros, parasitics, corners, mutants, exceptions, constrained, sdc and goals pass.
-- Run 10 (the current RTL) goes on from its tree repair: global and detailed routing, the final stage with the ECO, GDS, views and a whole `signoff run`. Its stage databases are in the build folder and not in the repository; `make signoff` rebuilds them from a clean checkout.
-- Detailed routing is not converged: the router's first iteration takes about 90 minutes and 48 GB with a swap file, and leaves about 55,000 violations, mostly end-of-line keep-out and spacing on M2 and M3. A full route needs a machine with more memory or several hours with the swap file. No antenna repair was run on the routed database.
-- Hold on the routed wires: run 7 missed by 9.6 ps at FF on 9 endpoints. On the worst one the capture clock spends 92 ps in one leaf stage fed by a 39 fF net, where the other stages take 13 to 24 ps. The threshold-voltage ECO does not move it, and buffer insertion would need the router again.
-- Flat synthesis leaves no inverter or buffer fed by a tie cell (`flow/tie_inverters.tcl` folded none in run 9), and the slew misses behind them have gone from the placement estimate. No route of the flat netlist has been extracted yet.
-- Run 9's ingress port paths missed setup by 39.2 ps at global route, since the data register's enable waited on the header check. The enable is rewritten in commit 024b260; run 10's repair after the tree reached -10.6 ps on other paths.
+- Run 7's whole `signoff run` fails in size, equiv, rtl, gatesim, power, ir, lvs, routing, drc, electrical, clocks and slack, each with its figure and cause in [signoff/pending](signoff/pending). Size now passes on the flat netlist.
+- Run 12 goes on from global routing: detailed routing, the final stage with the ECO, GDS, views and a whole `signoff run`. Its stage databases are in the build folder and not in the repository; `make signoff` rebuilds them from a clean checkout.
+- Detailed routing has not converged on any run: the router's first iteration took about 90 minutes and 42 to 48 GB on runs 7 to 9, and left 28,000 to 55,000 violations, mostly end-of-line keep-out and spacing on M2 and M3. No antenna repair was run on a routed database.
+- The design is about twice its planned size: 106,975 synthesized cells against about 50,000. The derived budgets put the soft-bit buffer at about 33,000 cells (40,466), the RU map at about 12,100 (12,009), each decoder at about 11,560 (about 10,700) and the combiner at about 9,100 (9,877), since 64 queue states, 64 RU map contexts and the soft-bit store are kept in flip-flops. Moving the buffer's per-queue PPDU fields to one copy per radio is not exact, since nothing orders one radio's PPDUs across its content channels. The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes while the requirements' estimate is missed.
+- The combiner sets the sustained rate (2,311 steps per 1,000 cycles at MCS 3, 36% above the requirement), and at the real rate EHT-SIG MCS 15 keeps it busy about 3,904 of every 4,000 cycles by the design review's count. No bench run measures that margin yet (review row C2).
+- Hold on the routed wires: run 7 missed by 9.6 ps at FF on 9 endpoints. Run 11 missed by 46.6 ps at global route on four lockup latches that the first leaf order placed far from their launching flops; the order was rewritten for run 12.
+- The decision memories' write clocks hang from the nearest net of their own tree, since their write-data registers sit on another clock gate, and their write data missed hold by up to 64.8 ps on 316 pins before repair in run 12.
 - Clock slew on the routed wires: 34 clock pins over 60 ps at TT in run 7. The worst is on a leaf net whose buffer stands 40 to 50 um from its 13 sinks; the others were not examined.
-- The ECO's setup figure is the flow's timing on a trial; sign-off has not read an ECO'd database. Reading the SPEF back warns of one cloned clock gate whose name holds a slash, whose parasitics are then not read.
-- Hold depends on repair: before it, 5,798 (run 7) and 4,757 (run 8) endpoints miss hold after the tree, most of them scan inputs. The clock paths of neighbouring flops part just below the root buffer, and the 5% early and late derates alone then take about 30 ps at the fast corner ([runs/first_route.rst](runs/first_route.rst)).
-- The 883 clock gates get a tree of their own, clocked up to 335 ps before the registers that drive their enables; the enable pins hold the worst setup paths before repair (-251 ps in run 7, -291 ps in run 8).
-- The design is more than twice its planned size after flat synthesis: the soft-bit buffer keeps its 64 queue states and 128 slot lists in 12,610 flip-flops (43,279 synthesized cells against a plan of 4,000), each decoder maps to about 11,300 cells against 7,500 and the combiner to 15,900 against 4,500 (run 9). The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes at 116,230 while the requirements' estimate is missed.
-- After SLVT recovery and repair many paths sit near zero slack at placement, which leaves little for the tree and the routed wires.
+- The ECO's setup figure is the flow's timing on a trial; sign-off has not read an ECO'd database.
+- The clock gates' enable pins hold many of the worst setup paths before repair (the soft-bit buffer's slot-list gates in runs 11 and 12).
 - EHT 2x996+484-tone MRU codes (256 to 303) are not resolved, since one subfield does not say which three 80 MHz subblocks the MRU spans: a content channel that uses one is reported as a lost common field. The other MRU codes are resolved from a public decoder's table, which gives a draft's layout; the published table was not checked (doc/formats.rst, EHT subfields).
-- Three mutants survive over all modules and one in control (27 of 30 and 19 of 20 caught, `signoff run --only mutants` on commit 220a426). None changes what a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), and two in the block-length logic of common blocks (`refresh_length` and `after_padding`, which no input reaches). The early count refresh turned off, a survivor of an earlier draw, was not drawn and has not been held against the latency rule for a count that comes back late. Sign-off proved equivalent the case match of code 35 stuck at 1 in the MRU table (`sigx_rumap_mru`). In the RTL that match would resolve codes 36 to 55 as code 35, every code of the table is reachable from an EHT common field at any bandwidth, and `formats` uses all of them, so the verdict does not follow from the RTL; the proof itself was not examined.
-- The bench runs take about 25 s together (best of two, one at a time, on this machine while the flow runs), against 31 s for commit b58a7bb measured the same way and the 40 s that keeps gatesim and mutants quick. `cap_clk` now runs only in `workload`, `reset_core`, `reset_fabric` and `registers`, which cut a third from each other run. The large-MRU cases added 15,500 cycles to `formats`. The time is spent in the design's own evaluation, about 90 us a core cycle. The 82 s noted before was not reproduced.
-- An HE 20 MHz PPDU at MCS 0 with one user over two symbols, with a pause of 45 to 47 cycles between them, gives a first record 92 to 94 cycles after the last beat, where the latency table gives 91, and pauses of 40 and 41 cycles give 92. The user count then comes back to the soft-bit buffer while the last symbol arrives: its context refresh holds the symbol's chunks for up to 3 cycles, or it is applied a cycle late after the first chunk is taken. The interface now states this as a rule (Latency) with up to 3 cycles more, and the `latency` run checks it at pauses of 45 and 40. Whether the buffer should instead keep the table in this case is open.
+- Four mutants survive over all modules and two in control (26 of 30 and 18 of 20 caught, `make test` on commit 02f6591), at 86.7% against the 85% bar. `request_select[2]` stuck at 0 in the buffer's count logic is new with the buffer rework and has no test yet. The others change nothing that a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), `chosen_valid` stuck at 1 ahead of `pick_select` (read only with `pick_valid`), and two in the block-length logic of common blocks (`refresh_length` and `after_padding`, which no input reaches). Sign-off proved equivalent the case match of code 35 stuck at 1 in the MRU table (`sigx_rumap_mru`). In the RTL that match would resolve codes 36 to 55 as code 35, and `formats` uses all of them, so the verdict does not follow from the RTL; the proof itself was not examined.
+- The bench runs take about 25 s together (best of two, one at a time, while the flow runs), against 31 s for commit b58a7bb measured the same way. `cap_clk` runs only in `workload`, `reset_core`, `reset_fabric` and `registers`, so the other runs no longer check the trace bus.
+- An HE 20 MHz PPDU at MCS 0 with one user over two symbols, with a pause of 40 to 41 or 45 to 47 cycles between them, gives a first record 92 to 94 cycles after the last beat, where the latency table gives 91. The user count then comes back to the soft-bit buffer while the last symbol arrives. The interface states this as a rule (Latency) with up to 3 cycles more, and the `latency` run checks it. Whether the buffer should instead keep the table in this case is open.
+- The decoders' top path-metric bit is reached by no bench case (review row D3), and the combiner's lanes above `cb_count` are forced by none (row C4).
 
 ## Layout of the repository
 
