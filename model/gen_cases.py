@@ -309,6 +309,7 @@ class Channel:
         self.first_user = None
         self.count = 0
         self.garbage = []
+        self.patterns = []
 
     def block(self, kind, bits):
         self.layout.append((kind, len(self.stream), len(bits)))
@@ -439,6 +440,23 @@ class Ppdu:
         self.clean = False
         return self
 
+    # every soft bit of the blocks of one kind at one extreme, or the extremes step by step
+    # from -31; +31 needs at least three copies with dual carrier modulation
+    def fill(self, cc, kind, pattern):
+        for entry_kind, start, length in self.channels[cc].layout:
+            if entry_kind == kind:
+                self.channels[cc].patterns.append((start, start + length, pattern))
+        self.clean = False
+        return self
+
+    def pattern_value(self, cc, step):
+        for start, end, pattern in self.channels[cc].patterns:
+            if start <= step < end:
+                if pattern == 'negative' or (pattern == 'alternate' and (step - start) % 2 == 0):
+                    return -8
+                return 7
+        return None
+
     def corrupt(self, cc, kind, number=0):
         blocks = [entry for entry in self.channels[cc].layout if entry[0] == kind]
         _, start, length = blocks[number]
@@ -467,6 +485,10 @@ class Ppdu:
             step = sent_owner[position][0]
             if any(start <= step < end for start, end in garbage):
                 values.append(self.rng.randint(-8, 7))
+                continue
+            fixed = self.pattern_value(cc, step)
+            if fixed is not None:
+                values.append(fixed)
                 continue
             magnitude = self.rng.randint(low, high)
             value = magnitude if sent[position] else -magnitude
@@ -657,6 +679,7 @@ class Run:
         self.name = name
         self.intact = intact
         self.segments = []
+        self.check = None
 
     def segment(self, **options):
         segment = Segment(**options)
@@ -1714,7 +1737,52 @@ def build_saturation():
         if len(rows) == 8:
             break
     assert len(rows) == 8
+
+    # blocks at full scale on a 320 MHz EHT-SIG at MCS 15: the 64-step second common block and
+    # user blocks of -31 on both soft bits from the first step, which a path metric one bit
+    # short decodes with bits 0 and 43 set, and blocks of +31 and of the two extremes in turn
+    rng = random.Random(126)
+    segment = run.segment()
+    low = Ppdu(rng, 0, EHT, 4, 0, 15)
+    low.cc_order = [0, 1]
+    low.set_ofdma(*targeted_allocation(rng, EHT, 4, {cc: 1 if cc != 1 else 3 for cc in range(8)})).finish()
+    low.fill(0, 'common2', 'negative').fill(1, 'user', 'negative')
+    high = Ppdu(rng, 1, EHT, 4, 0, 15)
+    high.cc_order = [0, 1, 2, 3]
+    high.copies = 4
+    high.set_ofdma(*targeted_allocation(rng, EHT, 4, {cc: [1, 1, 2, 3][cc % 4] for cc in range(8)})).finish()
+    high.fill(0, 'common2', 'positive').fill(1, 'common2', 'alternate')
+    high.fill(2, 'user', 'positive').fill(3, 'user', 'alternate')
+    segment.add(interleave([[low], [high]]))
+    for ppdu in (low, high):
+        for cc, channel in ppdu.channels.items():
+            steps = sent_steps(ppdu, cc)
+            for start, end, pattern in channel.patterns:
+                for step in range(start, end):
+                    level = 31 if ppdu.pattern_value(cc, step) > 0 else -31
+                    assert steps[step] == (level, level)
+    run.check = lambda run, model: check_full_scale(run, model, (low, high))
     return run
+
+
+def check_full_scale(run, model, ppdus):
+    # the model decodes every full-scale block as it was sent, and the all-negative ones to zeros
+    for ppdu in ppdus:
+        entry = [e for e in model.log if (e['radio'], e['ts']) == (ppdu.radio, ppdu.ts)]
+        for cc, channel in ppdu.channels.items():
+            blocks = {}
+            for e in entry:
+                if e['cc'] == cc:
+                    blocks.update({start: (soft, bits) for start, soft, bits in e['blocks']})
+            for start, end, pattern in channel.patterns:
+                if start not in blocks:
+                    raise AssertionError('%s: full-scale block at step %d of cc %d was not decoded' % (run.name, start, cc))
+                soft, bits = blocks[start]
+                if len(soft) != end - start or any(abs(a) != 31 or a != b for a, b in soft):
+                    raise AssertionError('%s: full-scale block at step %d of cc %d differs' % (run.name, start, cc))
+                if pattern == 'negative' and any(bits):
+                    raise AssertionError('%s: all-negative block at step %d of cc %d decodes to ones' % (run.name, start, cc))
+    return True
 
 
 def main():
@@ -1737,7 +1805,7 @@ def main():
         else:
             run = builder()
             name = run.name
-            summary = write_run(run)
+            summary = write_run(run, check=run.check)
         print('%-13s %2d segments %6d beats %6d gap cycles %5d records %7d steps %5.1f s' %
               (name, summary['segments'], summary['beats'], summary['gaps'], summary['records'],
                summary['steps'], time.time() - begin))
