@@ -993,6 +993,8 @@ def write_run(run, check=None):
                 stim.append('B %d %d %016x' % (item[1], item[2], item[3]))
             elif item[0] == 'W':
                 stim.append('W %d' % item[1])
+            elif item[0] == 'T':
+                stim.append('T %d' % item[1])
             else:
                 stim.append('G %d' % item[1])
     stim.append('E')
@@ -1074,6 +1076,17 @@ def build_paced():
     for number in range(0, len(packets), 2):
         segment.add(packets[number:number + 2])
         segment.add_items([('G', 34 if (number // 2) % 2 else 35)])
+
+    # EHT-SIG MCS 15, the combiner's worst case: each radio's 8 content channels in two copies
+    # every 4,000 cycles, a pair offered from its arrival cycle whatever ingress has taken, over
+    # 11 symbols, the shortest 320 MHz PPDU that carries a user field
+    segment = run.segment()
+    streams = [[Ppdu(rng, radio, EHT, 4, 0, 15).set_ofdma(*targeted_allocation(
+        rng, EHT, 4, {cc: 1 for cc in range(8)})).finish(symbols=11)] for radio in range(8)]
+    packets = interleave(streams)
+    for number in range(0, len(packets), 2):
+        segment.add_items([('T', number * 125 // 4)])
+        segment.add(packets[number:number + 2])
     return run
 
 

@@ -11,6 +11,11 @@ module sigx_tb;
   localparam int WINDOW_CYCLES = 40000;
   localparam int MIN_STEPS_PER_KCYCLE = 1700;
   localparam int MAX_INGRESS_STALL = 32;
+  localparam int SYMBOL_CYCLES = 4000;
+  // at EHT-SIG MCS 15 a beat waits for at most the 8 columns of the beat before it, the 4 cycles
+  // until a symbol's first chunk frees the combiner for the next header, and a 3-cycle context
+  // refresh in the buffer
+  localparam int TIMED_INGRESS_STALL = 15;
   localparam int PROGRESS_TIMEOUT = 30000;
   localparam int LONG_STALL_LIMIT = 20000;
   localparam int INGRESS_STOPPED = 300;
@@ -188,6 +193,9 @@ module sigx_tb;
   int          segment_chunk [$];
   int          segment_return [$];
   bit          segment_scan_reset [$];
+  int          segment_last_arrival [$];
+  int          segment_arrivals [$];
+  int          segment_first_arrival_beats [$];
   int          segment_count = 0;
 
   // expected records, linked into one ordered list per queue
@@ -257,6 +265,9 @@ module sigx_tb;
           segment_chunk.push_back(0);
           segment_return.push_back(-1);
           segment_scan_reset.push_back(0);
+          segment_last_arrival.push_back(-1);
+          segment_arrivals.push_back(0);
+          segment_first_arrival_beats.push_back(0);
           segment_count++;
         end
         "P": begin
@@ -273,6 +284,8 @@ module sigx_tb;
             stop_run({path, ": bad line '", line, "'"});
           segment_last_beat[segment_count - 1] = item_kind.size();
           segment_beats[segment_count - 1]++;
+          if (segment_arrivals[segment_count - 1] == 1)
+            segment_first_arrival_beats[segment_count - 1]++;
           item_kind.push_back("B");
           item_value.push_back(first * 2 + second);
           item_data.push_back(data);
@@ -287,6 +300,16 @@ module sigx_tb;
           if (count != 1 || segment_count == 0)
             stop_run({path, ": bad line '", line, "'"});
           item_kind.push_back("G");
+          item_value.push_back(first);
+          item_data.push_back('0);
+        end
+        "T": begin
+          count = $sscanf(line, "T %d", first);
+          if (count != 1 || segment_count == 0 || first < segment_last_arrival[segment_count - 1])
+            stop_run({path, ": bad line '", line, "'"});
+          segment_last_arrival[segment_count - 1] = first;
+          segment_arrivals[segment_count - 1]++;
+          item_kind.push_back("T");
           item_value.push_back(first);
           item_data.push_back('0);
         end
@@ -417,6 +440,14 @@ module sigx_tb;
   int     current_segment = 0;
   int     beats_accepted = 0;
   int     last_accept_edge = 0;
+  int     segment_start_edge = 0;
+
+  // arrivals of a timed segment, and its backlog at the end of each symbol period
+  int     arrival_pos = 0;
+  int     beats_arrived = 0;
+  int     period_number = 0;
+  int     period_valid_edges = 0;
+  int     period_backlog [$];
 
   // measurements
   bit     latency_armed = 0;
@@ -555,8 +586,11 @@ module sigx_tb;
         stall_run = 0;
       if (stall_run > stall_max)
         stall_max = stall_run;
-      if (is_paced && stall_run == MAX_INGRESS_STALL + 1)
+      if (is_paced && segment_last_arrival[current_segment] < 0 && stall_run == MAX_INGRESS_STALL + 1)
         void'(report($sformatf("ing_tready low for over %0d cycles with a beat waiting", MAX_INGRESS_STALL)));
+      if (segment_last_arrival[current_segment] >= 0 && stall_run == TIMED_INGRESS_STALL + 1)
+        void'(report($sformatf("ing_tready low for over %0d cycles with a beat waiting (segment %0d)",
+                               TIMED_INGRESS_STALL, current_segment)));
     end
     tready_low_run = ing_tready === 1 ? 0 : tready_low_run + 1;
 
@@ -628,6 +662,11 @@ module sigx_tb;
       end
     end
 
+    // an arrival time holds the beats after it until that cycle of the segment
+    if (drive_gap == 0 && drive_pos < drive_end && item_kind[drive_pos] == "T"
+        && core_edges - segment_start_edge >= item_value[drive_pos])
+      drive_pos++;
+
     if (drive_gap == 0 && drive_pos < drive_end && item_kind[drive_pos] == "B") begin
       ing_tvalid <= 1;
       ing_tdata <= item_data[drive_pos];
@@ -693,6 +732,45 @@ module sigx_tb;
     end
   endtask
 
+  // beats offered so far by their arrival times, and the backlog that ingress has not taken
+  // at the end of each symbol period
+  function automatic void track_arrivals();
+    int elapsed = core_edges - segment_start_edge;
+    int last = segment_last_arrival[current_segment];
+    int backlog;
+    if (last < 0 || period_number * SYMBOL_CYCLES > last)
+      return;
+    while (arrival_pos < segment_end[current_segment]
+           && (item_kind[arrival_pos] != "T" || item_value[arrival_pos] < elapsed)) begin
+      if (item_kind[arrival_pos] == "B")
+        beats_arrived++;
+      arrival_pos++;
+    end
+    if (ing_tvalid)
+      period_valid_edges++;
+    if (elapsed == (period_number + 1) * SYMBOL_CYCLES) begin
+      backlog = beats_arrived - beats_accepted;
+      period_backlog.push_back(backlog);
+      $display("symbol period %0d: backlog %0d beats, ingress offered a beat in %0d of %0d cycles",
+               period_number + 1, backlog, period_valid_edges, SYMBOL_CYCLES);
+      period_number++;
+      period_valid_edges = 0;
+    end
+  endfunction
+
+  // after the first symbol period the backlog may grow by one content-channel symbol at most,
+  // the beats of its copies that arrive together
+  function automatic void check_backlog(int segment);
+    int periods = segment_last_arrival[segment] / SYMBOL_CYCLES + 1;
+    if (period_backlog.size() != periods) begin
+      void'(report($sformatf("segment %0d: %0d of %0d symbol periods measured", segment, period_backlog.size(), periods)));
+      return;
+    end
+    if (period_backlog[periods - 1] - period_backlog[0] > segment_first_arrival_beats[segment])
+      void'(report($sformatf("segment %0d: backlog grew from %0d to %0d beats, more than the %0d beats of one content-channel symbol",
+                             segment, period_backlog[0], period_backlog[periods - 1], segment_first_arrival_beats[segment])));
+  endfunction
+
   function automatic void track_core_reset();
     if (core_rst_n === 1 || scan_mode === 1) begin
       reset_low_edges = 0;
@@ -714,6 +792,7 @@ module sigx_tb;
     check_core_outputs();
     measure();
     drive_ingress();
+    track_arrivals();
     drive_record_ready();
     track_core_reset();
   end
@@ -1012,6 +1091,12 @@ module sigx_tb;
     latency_armed = 0;
     latency_done = 0;
     last_accept_edge = core_edges;
+    segment_start_edge = core_edges;
+    arrival_pos = segment_first[segment];
+    beats_arrived = 0;
+    period_number = 0;
+    period_valid_edges = 0;
+    period_backlog.delete();
   endtask
 
   function automatic bit driver_done();
@@ -1126,6 +1211,11 @@ module sigx_tb;
       pulse_reset_in_scan_mode(segment);
     wait_driver();
     wait_records(segment);
+    if (segment_last_arrival[segment] >= 0) begin
+      while (core_edges - segment_start_edge <= (segment_last_arrival[segment] / SYMBOL_CYCLES + 1) * SYMBOL_CYCLES)
+        @(negedge core_clk);
+      check_backlog(segment);
+    end
     if (is_latency)
       check_latency(segment);
     check_counters(segment);
