@@ -120,6 +120,7 @@ signoff: views
 	$(MAKE) scan-chains scan-shift || status=1; \
 	$(MAKE) check-slvt || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) lanes || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-macro-clocks || status=1; \
 	$(MAKE) check-withdrawn || status=1; \

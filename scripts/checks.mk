@@ -8,7 +8,7 @@ SLVT_LIMIT ?= 0.28
 SCAN_CHAINS_FLAGS ?= --repeaters
 
 .PHONY: scan-chains scan-chains-self-test scan-shift scan-shift-self-test check-slvt check-slvt-self-test
-.PHONY: xcheck xcheck-self-test scan-small scan-small-checks
+.PHONY: xcheck xcheck-self-test lanes lanes-self-test scan-small scan-small-checks
 
 scan-chains: $(SCAN_DB)
 	python3 scripts/scan_chains.py $(SCAN_DB) $(SCAN_CHAINS_FLAGS) --report $(SCAN_REPORT)
@@ -38,6 +38,14 @@ xcheck:
 
 xcheck-self-test:
 	python3 scripts/xcheck.py --self-test
+
+# the formats run with random values in the combiner's lanes above cb_count, which the
+# buffer must ignore; the bench may not reach inside the design, so this runs outside it
+lanes:
+	python3 scripts/lanes.py
+
+lanes-self-test:
+	python3 scripts/lanes.py --self-test
 
 # small hand-written case for the scan scripts, usable before any stitched database exists
 scan-small: build/scan/scan_small.odb

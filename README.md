@@ -114,8 +114,8 @@ make signoff       # every stage, the views, the whole signoff run and the proje
 make cell-counts   # cells per unit after synthesis and placement
 make clock-report  # insertion delay and skew at the port registers and macros (CLOCK_DB=...)
 make check-macro-clocks   # each macro clock pin on the tree of its placed net (MACRO_CLOCK_DB=...)
-make scan-chains scan-shift check-slvt xcheck   # own checks (SCAN_DB=..., SCAN_NETLIST=...)
+make scan-chains scan-shift check-slvt xcheck lanes   # own checks (SCAN_DB=..., SCAN_NETLIST=...)
 make cases         # regenerate tests/cases from the model
 ```
 
-Detailed routing needs about 48 GB of memory; on a smaller machine, add swap before `make route`. The test command is `make test`. CI (`.ci/run`) runs it on every landing, then the flow through global placement and scan stitching, `signoff run --early` on the stitched database, the floorplan check with its self-test on a broken copy, the unknown-state check with its self-test, the scan scripts on a small hand-written case with their self-tests, the SLVT check's self-test and the macro clock check's self-test.
+Detailed routing needs about 48 GB of memory; on a smaller machine, add swap before `make route`. The test command is `make test`. CI (`.ci/run`) runs it on every landing, then the flow through global placement and scan stitching, `signoff run --early` on the stitched database, the floorplan check with its self-test on a broken copy, the unknown-state check with its self-test, the undefined-lane check (`make lanes`, the `formats` run with random values in the combiner's lanes at and above `cb_count`) with its self-test, the scan scripts on a small hand-written case with their self-tests, the SLVT check's self-test and the macro clock check's self-test.
