@@ -127,7 +127,7 @@ The combiner's ring store and read window were reviewed from the requirements an
      - eight radios of 320 MHz EHT MU PPDUs at EHT-SIG MCS 15 at the real rate: 26 columns a packet keep the combiner busy about 3,904 of every 4,000 cycles, so one more idle cycle a packet would let the ingress backlog grow without bound
      - medium
      - none yet; the margin is to be measured first, then the ring freed early or BPSK-DCM inserted as 13 combined columns if it is under 5%
-     - not covered: no run at MCS 15 and the real rate
+     - ``paced`` run, MCS 15 segment (commit 82ee140): eight radios of 11-symbol PPDUs offered at their arrival cycles, backlog 0 beats at the end of each of the 11 symbol periods, ``ing_tready`` low at most 7 cycles with a beat waiting against a bound of 15
    * - C3
      - registers moved behind clock gates keep their reset only if the reset is in the gate's enable, and the rework had not been through the four-state run
      - low
@@ -137,5 +137,5 @@ The combiner's ring store and read window were reviewed from the requirements an
      - the last chunk of an HE MCS 2 symbol (78 steps, ``cb_count`` 6) now carries stale ring cells in lanes 6 and 7, and the unit interface did not say that those lanes are undefined
      - low
      - the unit interface says that steps at and above ``cb_count`` are undefined and ignored by the buffer
-     - not covered: no run forces those lanes
+     - ``make lanes`` (commit b528729): the ``formats`` run with random values in the combiner's output lanes at and above ``cb_count`` in every short chunk of 13-, 26-, 52-, 78- and 156-step symbols gives the same records; it runs outside the bench, which may not reach inside the design
 

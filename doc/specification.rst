@@ -66,7 +66,7 @@ The worst case is eight radios of back-to-back 320 MHz EHT MU PPDUs at EHT-SIG M
 
 A decoder is busy for the block length plus two row fetches of 5 cycles each, so a stream of 54-step user blocks gives 54 / 64 = 0.84 steps a cycle per decoder. Four decoders give about 3,400 steps per 1,000 cycles and three about 2,500, against the requirement of 1,700. With ``ing_tvalid`` held high, ingress offers 104 steps per 28 cycles (3,700 per 1,000). The combiner takes no column while it reads a symbol out, so a symbol costs it 2 x (1 + beats) + ceil(steps / 8) + 4 cycles, 45 cycles for two copies at MCS 3. That caps the rate at 104 / 45 = 2,311 steps per 1,000 cycles, below the three decoders' 2,500, so the combiner sets the sustained rate, 36% above the requirement. The ``workload`` run measures 2,313.
 
-At the real rate, EHT-SIG MCS 15 (BPSK with DCM) is the combiner's worst case, although it decodes the fewest steps. A packet there gives 26 columns at one a cycle, so a two-copy symbol takes about 61 cycles, and eight radios at 320 MHz need about 3,904 of every 4,000 cycles. No bench run measures that margin yet.
+At the real rate, EHT-SIG MCS 15 (BPSK with DCM) is the combiner's worst case, although it decodes the fewest steps. A packet there gives 26 columns at one a cycle, so a two-copy symbol takes about 61 cycles, and eight radios at 320 MHz need about 3,904 of every 4,000 cycles. The ``paced`` run offers this traffic at its real arrival times and fails if the ingress backlog grows, but it does not measure the margin.
 
 Cell budgets
 ------------
