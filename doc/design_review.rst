@@ -167,5 +167,5 @@ The decoder's halved 10-bit path metrics, the compare beside the adders, the shi
      - random noisy blocks never reach the top path-metric bit: a decoder one bit too narrow passed all 300 of them, and returns bits 0 and 43 set on a 64-step block of (-31, -31)
      - low
      - a 64-step block of soft bits (-31, -31) in the bench
-     - not covered yet
+     - ``saturation`` run, first segment (blocks at -31, at +31 and alternating), which fails with bits 0 and 43 set on a decoder one bit short; ``formats``, ``noise`` and ``saturation`` fail on that decoder too
 

@@ -9,7 +9,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WORK = os.path.join(ROOT, "build", "lanes")
 TOP = "sigx_lanes_tb"
-BENCH = ["tb/sigx_tb.sv", "tb/sigx_tb_trace.sv", "tests/lanes_tb.sv"]
+BENCH = ["tb/sigx_tb.sv", "tb/sigx_tb_trace.sv", "tb/sigx_lanes_tb.sv"]
 RUN = "formats"
 TIMEOUT = 300
 

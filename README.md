@@ -4,7 +4,7 @@ sigx is the HE-SIG-B and EHT-SIG user-field extractor of a Wi-Fi 7 OFDMA protoco
 
 ![layout by unit](runs/layout_grt.png)
 
-Run 9 after global routing (157.14 x 314.28 um, commit 1ad9958), cells coloured by unit with darker shades for denser bins: soft-bit buffer orange, decoders green, teal and olive (0, 1, 2), combiner red, RU map pink, retire brown, records lilac, registers slate, trace cyan, parser yellow, ingress crimson. Macros are solid: soft-bit buffer banks blue, decision memories green, record queue purple; M8 and M9 power straps grey. A cell without a unit in its name takes the unit of the cells it drives (`scripts/units.py`). Run 7's routed layout is [runs/layout_route.png](runs/layout_route.png) and run 4's placed layout [runs/layout_place.png](runs/layout_place.png).
+Run 12 after global routing (155.52 x 311.04 um, commit 10759e4), cells coloured by unit with darker shades for denser bins: soft-bit buffer orange, decoders green, teal and olive (0, 1, 2), combiner red, RU map pink, retire brown, records lilac, registers slate, trace cyan, parser yellow, ingress crimson. Macros are solid: soft-bit buffer banks blue, decision memories green, record queue purple; M8 and M9 power straps grey. A cell without a unit in its name takes the unit of the cells it drives (`scripts/units.py`). Run 7's routed layout is [runs/layout_route.png](runs/layout_route.png) and run 4's placed layout [runs/layout_place.png](runs/layout_place.png).
 
 The specification is in [doc/](doc/specification.rst), with the port-level interface in [doc/interface.rst](doc/interface.rst).
 
@@ -14,7 +14,7 @@ Not signed off. Run 7 is still the only run with a final database, GDS and a who
 
 The combiner, the decoders and the soft-bit buffer have been reworked at the causes of their size. The combiner's copy-sum ring moves only on insert behind a clock gate per row, with a read window beside it (15,914 to 9,877 cells). Each decoder keeps halved path metrics in 10 bits, compares beside its candidate adders and shifts its row register (about 13,100 to 10,700). The buffer reads its tables through one-hot and-or trees instead of indexed shifters (43,487 to 40,466). The specification now derives each unit's cell budget from its state and ports, and the combiner and decoder changes were reviewed again from the requirements and the changed plan ([doc/design_review.rst](doc/design_review.rst)). Flat synthesis gives 106,975 cells, against 116,232 in run 9 ([runs/cell_counts.txt](runs/cell_counts.txt), run 12). That is still twice the requirements' estimate of about 50,000.
 
-After the tree, the chains are now stitched again by clock leaf, so that a scan input is fed from its own leaf ([runs/leaf_order.rst](runs/leaf_order.rst)). Run 11 took hold repair after the tree from run 9's 7,906 delay cells in 63 minutes to one round of under 4 minutes, and its wire and lockup faults were fixed for run 12. Run 12, the current RTL, reached setup at -4.5 ps and hold at +8.6 ps after the tree with one round of hold repair; its global routing was running when this README was written. No run since run 7 has been routed in detail.
+After the tree, the chains are now stitched again by clock leaf, so that a scan input is fed from its own leaf ([runs/leaf_order.rst](runs/leaf_order.rst)). Run 11 took hold repair after the tree from run 9's 7,906 delay cells in 63 minutes to one round of under 4 minutes, and its wire and lockup faults were fixed for run 12. Run 12, the current RTL, reached setup at -4.5 ps and hold at +8.6 ps after the tree with one round of hold repair, and global routing in 12 minutes with no overflow, setup at -0.67 ps (TNS -0.94 ps), hold at +10.0 ps and no slew or capacitance miss on the estimate. Its detailed routing started at this landing. No run since run 7 has been routed in detail.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,8 +33,8 @@ After the tree, the chains are now stitched again by clock leaf, so that a scan 
 | scan shift through every chain | all 32 | 32 of 32 on the stitched netlist (runs 3 and 4) | run 4, `scripts/scan_shift.py` |
 | no unknown control output after reset | none | none | `scripts/xcheck.py` on RTL, commit 02f6591 (CI) |
 | setup and hold after the clock tree | not negative | setup -4.5 ps (TNS -10 ps), hold +8.6 ps, after one round of hold repair (513 s) | run 12 |
-| global-route overflow | none | 0 on every layer | runs 7, 9 and 11 |
-| setup and hold at global route | not negative | setup -18.3 ps (TNS -0.09 ns), hold -46.6 ps on 4 lockup endpoints | run 11 |
+| global-route overflow | none | 0 on every layer, 33.7% of the capacity used | run 12 |
+| setup and hold at global route | not negative | setup -0.67 ps (TNS -0.94 ps), hold +10.0 ps, no slew or capacitance miss on the placement estimate (run 11: -18.3 ps, and -46.6 ps of hold on 4 lockups) | run 12 |
 | detailed routing | no DRC violation | 55,071 after the first iteration, the only one run | run 7 |
 | setup and hold on extracted wires | not negative | setup -35.3 ps at SS (158 endpoints), hold -9.6 ps at FF (9 endpoints) | run 7, `signoff run` |
 | gate-level bench on the final netlist | all pass | 0 of 12 (12 of 12 on the synthesized netlist) | run 7, `signoff run` |
@@ -42,7 +42,7 @@ After the tree, the chains are now stitched again by clock leaf, so that a scan 
 | equivalence and RTL match | pass | fail on run 7's final netlist (7 macro clock pins; 4,691 registers); pass on run 9's clock-tree netlist | runs 7 and 9, `signoff run` |
 | macro clock pins on their own clock's tree | 12 of 12 | 5 of 12 (run 7), 12 of 12 (runs 8 to 12) | `make check-macro-clocks` |
 | power and IR drop on the workload | IR drop at most 3% a rail | no figure: the workload fails on run 7's final netlist | run 7, `signoff run` |
-| slew at SS | at most 0.32 ns | 4,773 pins over, worst 1.115 ns (run 7); 39 on the placement estimate at global route (run 11) | run 7, `signoff run`; run 11, `flow/global_route.tcl` |
+| slew at SS | at most 0.32 ns | 4,773 pins over, worst 1.115 ns (run 7); none on the placement estimate at global route (run 12) | run 7, `signoff run`; run 12, `flow/global_route.tcl` |
 | clock slew at TT | at most 60 ps | 34 of 26,611 clock pins over, worst 87.89 ps | run 7, `signoff run` |
 | setup after the threshold-voltage ECO | not negative | +0.38 ps (from -35.30 ps), hold unchanged at -9.56 ps, in the flow's timing | trial on run 7's final database, `flow/eco_vt.tcl` |
 | signal layers | M1 to M7 | M2 to M7 set for routing estimates | runs 4 to 12 |
@@ -62,20 +62,20 @@ Specification and review table, reference model and case generator, full RTL, se
 Each is listed in [signoff/pending](signoff/pending) or below.
 
 - Run 7's whole `signoff run` fails in size, equiv, rtl, gatesim, power, ir, lvs, routing, drc, electrical, clocks and slack, each with its figure and cause in [signoff/pending](signoff/pending). Size now passes on the flat netlist.
-- Run 12 goes on from global routing: detailed routing, the final stage with the ECO, GDS, views and a whole `signoff run`. Its stage databases are in the build folder and not in the repository; `make signoff` rebuilds them from a clean checkout.
+- Run 12 goes on from global routing: detailed routing (started at this landing), the final stage with the ECO, GDS, views and a whole `signoff run`. Its stage databases are in the build folder and not in the repository; `make signoff` rebuilds them from a clean checkout.
 - Detailed routing has not converged on any run: the router's first iteration took about 90 minutes and 42 to 48 GB on runs 7 to 9, and left 28,000 to 55,000 violations, mostly end-of-line keep-out and spacing on M2 and M3. No antenna repair was run on a routed database.
 - The design is about twice its planned size: 106,975 synthesized cells against about 50,000. The derived budgets put the soft-bit buffer at about 33,000 cells (40,466), the RU map at about 12,100 (12,009), each decoder at about 11,560 (about 10,700) and the combiner at about 9,100 (9,877), since 64 queue states, 64 RU map contexts and the soft-bit store are kept in flip-flops. Moving the buffer's per-queue PPDU fields to one copy per radio is not exact, since nothing orders one radio's PPDUs across its content channels. The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes while the requirements' estimate is missed.
-- The combiner sets the sustained rate (2,311 steps per 1,000 cycles at MCS 3, 36% above the requirement), and at the real rate EHT-SIG MCS 15 keeps it busy about 3,904 of every 4,000 cycles by the design review's count. No bench run measures that margin yet (review row C2).
-- Hold on the routed wires: run 7 missed by 9.6 ps at FF on 9 endpoints. Run 11 missed by 46.6 ps at global route on four lockup latches that the first leaf order placed far from their launching flops; the order was rewritten for run 12.
+- The combiner sets the sustained rate (2,311 steps per 1,000 cycles at MCS 3, 36% above the requirement). At the real rate, EHT-SIG MCS 15 is its worst case: the `paced` run now offers eight radios of it at their arrival times and the backlog stays at 0, but the combiner's own busy share there has not been measured (the design review's count is about 3,904 of every 4,000 cycles).
+- Hold on the routed wires: run 7 missed by 9.6 ps at FF on 9 endpoints. Run 11 missed by 46.6 ps at global route on four lockup latches that the first leaf order placed far from their launching flops; the order was rewritten, and run 12 met hold at global route.
 - The decision memories' write clocks hang from the nearest net of their own tree, since their write-data registers sit on another clock gate, and their write data missed hold by up to 64.8 ps on 316 pins before repair in run 12.
 - Clock slew on the routed wires: 34 clock pins over 60 ps at TT in run 7. The worst is on a leaf net whose buffer stands 40 to 50 um from its 13 sinks; the others were not examined.
 - The ECO's setup figure is the flow's timing on a trial; sign-off has not read an ECO'd database.
 - The clock gates' enable pins hold many of the worst setup paths before repair (the soft-bit buffer's slot-list gates in runs 11 and 12).
 - EHT 2x996+484-tone MRU codes (256 to 303) are not resolved, since one subfield does not say which three 80 MHz subblocks the MRU spans: a content channel that uses one is reported as a lost common field. The other MRU codes are resolved from a public decoder's table, which gives a draft's layout; the published table was not checked (doc/formats.rst, EHT subfields).
 - Four mutants survive over all modules and two in control (26 of 30 and 18 of 20 caught, `make test` on commit 02f6591), at 86.7% against the 85% bar. `request_select[2]` stuck at 0 in the buffer's count logic is new with the buffer rework and has no test yet. The others change nothing that a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), `chosen_valid` stuck at 1 ahead of `pick_select` (read only with `pick_valid`), and two in the block-length logic of common blocks (`refresh_length` and `after_padding`, which no input reaches). Sign-off proved equivalent the case match of code 35 stuck at 1 in the MRU table (`sigx_rumap_mru`). In the RTL that match would resolve codes 36 to 55 as code 35, and `formats` uses all of them, so the verdict does not follow from the RTL; the proof itself was not examined.
-- The bench runs take about 25 s together (best of two, one at a time, while the flow runs), against 31 s for commit b58a7bb measured the same way. `cap_clk` runs only in `workload`, `reset_core`, `reset_fabric` and `registers`, so the other runs no longer check the trace bus.
+- The bench runs take about 28 s together (best of two, one at a time, while the flow runs), against 31 s for commit b58a7bb measured the same way; the MCS 15 and soft-bit extreme segments added about 3 s. `cap_clk` runs only in `workload`, `reset_core`, `reset_fabric` and `registers`, so the other runs no longer check the trace bus.
 - An HE 20 MHz PPDU at MCS 0 with one user over two symbols, with a pause of 40 to 41 or 45 to 47 cycles between them, gives a first record 92 to 94 cycles after the last beat, where the latency table gives 91. The user count then comes back to the soft-bit buffer while the last symbol arrives. The interface states this as a rule (Latency) with up to 3 cycles more, and the `latency` run checks it. Whether the buffer should instead keep the table in this case is open.
-- The decoders' top path-metric bit is reached by no bench case (review row D3), and the combiner's lanes above `cb_count` are forced by none (row C4).
+- The combiner's lanes above `cb_count` are forced by `make lanes`, a check of its own outside the bench, since the bench may not reach inside the design.
 
 ## Layout of the repository
 
