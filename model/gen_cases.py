@@ -1123,6 +1123,23 @@ def build_latency():
         segment.lone = ppdu
         segment.lone_start = 18
         segment.count_return = sigx_model.latency((start + length - 1) // 8, length) - 4
+
+    # a lone user block on each content channel of a 320 MHz PPDU, on two radios, so that every
+    # channel's queue is seen to have its count in the context when the block completes. at MCS 0
+    # the common blocks end in symbol 4 and the user block in symbol 5, which follows a pause
+    rng = random.Random(131)
+    for radio in (0, 5):
+        for cc in range(8):
+            targets = {c: 1 if c == cc else 0 for c in range(8)}
+            ppdu = Ppdu(rng, radio, EHT, 4, 0, 0).set_ofdma(*targeted_allocation(rng, EHT, 4, targets)).finish(symbols=6)
+            segment = run.segment(latency=True)
+            for symbol in range(5):
+                segment.add(ppdu.symbol_packets(symbol))
+            segment.add_items([('G', 300)])
+            last = ppdu.symbol_packets(5)
+            segment.add([p for p in last if p['cc'] != cc] + [p for p in last if p['cc'] == cc])
+            segment.lone = ppdu
+            segment.lone_start = [start for kind, start, _ in ppdu.channels[cc].layout if kind == 'user'][0]
     return run
 
 
