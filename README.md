@@ -72,7 +72,7 @@ Each is listed in [signoff/pending](signoff/pending) or below.
 - The ECO's setup figure is the flow's timing on a trial; sign-off has not read an ECO'd database.
 - The clock gates' enable pins hold many of the worst setup paths before repair (the soft-bit buffer's slot-list gates in runs 11 and 12).
 - EHT 2x996+484-tone MRU codes (256 to 303) are not resolved, since one subfield does not say which three 80 MHz subblocks the MRU spans: a content channel that uses one is reported as a lost common field. The other MRU codes are resolved from a public decoder's table, which gives a draft's layout; the published table was not checked (doc/formats.rst, EHT subfields).
-- Four mutants survive over all modules and two in control (26 of 30 and 18 of 20 caught, `make test` on commit 02f6591), at 86.7% against the 85% bar. `request_select[2]` stuck at 0 in the buffer's count logic is new with the buffer rework and has no test yet. The others change nothing that a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), `chosen_valid` stuck at 1 ahead of `pick_select` (read only with `pick_valid`), and two in the block-length logic of common blocks (`refresh_length` and `after_padding`, which no input reaches). Sign-off proved equivalent the case match of code 35 stuck at 1 in the MRU table (`sigx_rumap_mru`). In the RTL that match would resolve codes 36 to 55 as code 35, and `formats` uses all of them, so the verdict does not follow from the RTL; the proof itself was not examined.
+- Four mutants survive over all modules and two in control (26 of 30 and 18 of 20 caught, `make test` on commit 02f6591), at 86.7% against the 85% bar. `request_select[2]` stuck at 0 in the buffer's count logic came with the buffer rework, and the `latency` run now catches it with cases on every content channel of two radios. The others change nothing that a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), `chosen_valid` stuck at 1 ahead of `pick_select` (read only with `pick_valid`), and two in the block-length logic of common blocks (`refresh_length` and `after_padding`, which no input reaches). Sign-off proved equivalent the case match of code 35 stuck at 1 in the MRU table (`sigx_rumap_mru`). In the RTL that match would resolve codes 36 to 55 as code 35, and `formats` uses all of them, so the verdict does not follow from the RTL; the proof itself was not examined.
 - The bench runs take about 28 s together (best of two, one at a time, while the flow runs), against 31 s for commit b58a7bb measured the same way; the MCS 15 and soft-bit extreme segments added about 3 s. `cap_clk` runs only in `workload`, `reset_core`, `reset_fabric` and `registers`, so the other runs no longer check the trace bus.
 - An HE 20 MHz PPDU at MCS 0 with one user over two symbols, with a pause of 40 to 41 or 45 to 47 cycles between them, gives a first record 92 to 94 cycles after the last beat, where the latency table gives 91. The user count then comes back to the soft-bit buffer while the last symbol arrives. The interface states this as a rule (Latency) with up to 3 cycles more, and the `latency` run checks it. Whether the buffer should instead keep the table in this case is open.
 - The combiner's lanes above `cb_count` are forced by `make lanes`, a check of its own outside the bench, since the bench may not reach inside the design.
