@@ -38,8 +38,8 @@ After the tree, the chains are now stitched again by clock leaf, so that a scan 
 | detailed routing | no DRC violation | 55,071 after the first iteration, the only one run | run 7 |
 | setup and hold on extracted wires | not negative | setup -35.3 ps at SS (158 endpoints), hold -9.6 ps at FF (9 endpoints) | run 7, `signoff run` |
 | gate-level bench on the final netlist | all pass | 0 of 12 (12 of 12 on the synthesized netlist) | run 7, `signoff run` |
-| gate-level bench on the clock-tree netlist | all pass | 24 of 24 (12 runs on each netlist) | run 9, `signoff run --only rtl,equiv,gatesim` on `4_1_cts.odb` |
-| equivalence and RTL match | pass | fail on run 7's final netlist (7 macro clock pins; 4,691 registers); pass on run 9's clock-tree netlist | runs 7 and 9, `signoff run` |
+| gate-level bench on the clock-tree netlist | all pass | 24 of 24 (12 runs on each netlist) | run 12, `signoff run --only rtl,equiv,gatesim` on `4_1_cts.odb` |
+| equivalence and RTL match | pass | fail on run 7's final netlist (7 macro clock pins; 4,691 registers); pass on run 12's clock-tree netlist (equiv 6 of 6, rtl 7 of 7, with 5 of 82,346 compare points on random cycles) | runs 7 and 12, `signoff run` |
 | macro clock pins on their own clock's tree | 12 of 12 | 5 of 12 (run 7), 12 of 12 (runs 8 to 12) | `make check-macro-clocks` |
 | power and IR drop on the workload | IR drop at most 3% a rail | no figure: the workload fails on run 7's final netlist | run 7, `signoff run` |
 | slew at SS | at most 0.32 ns | 4,773 pins over, worst 1.115 ns (run 7); none on the placement estimate at global route (run 12) | run 7, `signoff run`; run 12, `flow/global_route.tcl` |
