@@ -1,0 +1,86 @@
+Reworked units (run 12)
+=======================
+
+Run 12 took the reworked combiner, decoders and soft-bit buffer (commit efbe80d) from synthesis through global routing on 8 threads, with the chains stitched again by clock leaf in the rewritten order. Synthesis, floorplan, placement and the tree took 17 minutes, repair after the tree 16 and global routing 12. The tree stage was run twice. On the first pass the soft-bit buffer's four macro clocks hung from a leaf net, since their write-data registers sit behind a clock gate and the rule took the nearest net of the tree. Their write data then missed hold at 594 pins, by up to 142.7 ps, before repair. Commit 10759e4 feeds such a macro from the net of the tree that feeds the register's gate, and the second pass is the one reported here.
+
+.. code-block:: text
+
+   cts: u_softbuf.port.bank\[0\].sram.macro/clk from clknet_leaf_28_core_clk, above the clock gate of u_softbuf.port.write_data\[0\]$_DFF_P_
+   scan_order: 32 chains of 836 to 837 flops from 3858 leaves (largest 24 flops)
+   scan_order: scan inputs fed from another leaf: 18345 before, 3905 after
+   scan_order: flop-to-flop scan path 65058 um before, 151927 um after
+   hold_profile after the tree, before hold repair: 2198 of 81957 endpoints miss hold: SI 1132 (-104.6)
+       wdata_in 316 (-64.8) D 469 (-58.1) waddr_in 28 (-34.8) wen_in 4 (-30.4) wd_in 164 (-16.0) ...
+   hold_repair: round 1, 513 s, worst 10.0 ps, TNS from -28268.5 to 0.0 ps
+
+Cells at synthesis
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - unit
+     - run 9 (commit 1ad9958)
+     - run 12 (commit efbe80d)
+     - derived budget
+   * - soft-bit buffer
+     - 43,279
+     - 40,466
+     - about 33,000
+   * - each decoder
+     - 11,293 to 11,364
+     - 10,644 to 10,750
+     - about 11,560
+   * - combiner
+     - 15,922
+     - 9,877
+     - about 9,100
+   * - RU map
+     - 10,606
+     - 12,009
+     - about 12,100
+   * - all units
+     - 116,232
+     - 106,975
+     - 
+
+Run 9's RU map came before the multiple-RU tables. Flat synthesis moves a unit's count by several hundred cells when other units change, so only the combiner's and the decoders' changes are larger than that noise.
+
+Timing and routing
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run 11 (commit 56627e0)
+     - run 12 (commit 10759e4)
+   * - setup at placement, before and after repair
+     - -39.55 ps, -4.82 ps
+     - -42.03 ps, +1.33 ps
+   * - setup and hold after the tree's repair
+     - -33.3 ps, +9.6 ps
+     - -4.53 ps (TNS -10 ps), +8.6 ps
+   * - area after the tree
+     - 30,316 um2 (62%)
+     - 28,343 um2 (61%)
+   * - global routing
+     - 16 minutes, 2,020,008 um, 45% of capacity
+     - 39 s, 1,441,785 um, 34% of capacity, no overflow
+   * - setup and hold at global route, before repair
+     - -324.3 ps, -269.3 ps
+     - -66.2 ps, +0.56 ps
+   * - setup and hold at global route, after repair
+     - -18.3 ps (TNS -0.09 ns), -46.6 ps on 4 endpoints
+     - -0.67 ps (TNS -0.94 ps), +10.0 ps
+   * - global-route stage
+     - 4,282 s
+     - 703 s
+
+On the clock-tree database (commit 10759e4), `signoff run --only rtl,equiv,gatesim` passes: equiv 6 of 6, rtl 7 of 7 (5 of 82,346 compare points rest on 20,000 random cycles), gatesim 24 of 24. All 12 macro clock pins hang from their own clock's tree (`make check-macro-clocks`), and the 32 chains pass `scripts/scan_chains.py`.
+
+The decision memories' write clocks still take the nearest net of their own tree, since their write-data registers sit behind another clock gate of the decoder. Their write data missed hold by up to 64.8 ps on 316 pins before repair. The register files' write pins are on M4 at one edge, so each delay cell there takes room at the pin edge.
+
+Detailed routing was started on 10 threads at the landing and is recorded in the runs table.
