@@ -18,11 +18,11 @@ After the tree, the chains are now stitched again by clock leaf, so that a scan 
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate, `workload` | at least 1,700 steps per 1,000 cycles | 2,313 | bench on RTL, commit 02f6591 |
-| soft-buffer read latency, `latency` | at most 4 cycles | 4 | bench on RTL, commit 02f6591 |
-| bench runs | all pass | 12 of 12 | `make test` in a CI run on a clean clone, commit 02f6591 |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | `make test`, commit 02f6591 |
-| line and branch coverage | 90% each | 99.3% of lines, 99.0% of branches | `make test`, commit 02f6591 |
+| sustained rate, `workload` | at least 1,700 steps per 1,000 cycles | 2,313 | bench on RTL, commit ae27414 |
+| soft-buffer read latency, `latency` | at most 4 cycles | 4 | bench on RTL, commit ae27414 |
+| bench runs | all pass | 12 of 12 | `make test` in a CI run on a clean clone, commit ae27414 |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | `make test`, commit ae27414 |
+| line and branch coverage | 90% each | 99.3% of lines, 99.0% of branches | `make test`, commit ae27414 |
 | synthesized cells | at most 150,000 (1.5 x the limits' 100,000); the requirements plan about 50,000 | 106,980 (116,230 in run 9, 172,585 in run 4) | run 12, `signoff run --only size` |
 | placed cells | about 50,000 | 107,777, of which 291 ties | run 12, `make cell-counts` |
 | utilization at floorplan | 52% | 51.87% | run 12 |
@@ -31,7 +31,7 @@ After the tree, the chains are now stitched again by clock leaf, so that a scan 
 | SLVT share | at most 28% of cells | 4.5% after placement | run 12, `make cell-counts` |
 | scan chains | 32, balanced within 10% | 32 of 836 or 837 flops (0.1%), 250 lockup latches, both ends within 20 um of the south edge | run 12's tree, `scripts/scan_chains.py` |
 | scan shift through every chain | all 32 | 32 of 32 on the stitched netlist (runs 3 and 4) | run 4, `scripts/scan_shift.py` |
-| no unknown control output after reset | none | none | `scripts/xcheck.py` on RTL, commit 02f6591 (CI) |
+| no unknown control output after reset | none | none | `scripts/xcheck.py` on RTL, commit ae27414 (CI) |
 | setup and hold after the clock tree | not negative | setup -4.5 ps (TNS -10 ps), hold +8.6 ps, after one round of hold repair (513 s) | run 12 |
 | global-route overflow | none | 0 on every layer, 33.7% of the capacity used | run 12 |
 | setup and hold at global route | not negative | setup -0.67 ps (TNS -0.94 ps), hold +10.0 ps, no slew or capacitance miss on the placement estimate (run 11: -18.3 ps, and -46.6 ps of hold on 4 lockups) | run 12 |
@@ -72,8 +72,8 @@ Each is listed in [signoff/pending](signoff/pending) or below.
 - The ECO's setup figure is the flow's timing on a trial; sign-off has not read an ECO'd database.
 - The clock gates' enable pins hold many of the worst setup paths before repair (the soft-bit buffer's slot-list gates in runs 11 and 12).
 - EHT 2x996+484-tone MRU codes (256 to 303) are not resolved, since one subfield does not say which three 80 MHz subblocks the MRU spans: a content channel that uses one is reported as a lost common field. The other MRU codes are resolved from a public decoder's table, which gives a draft's layout; the published table was not checked (doc/formats.rst, EHT subfields).
-- Four mutants survive over all modules and two in control (26 of 30 and 18 of 20 caught, `make test` on commit 02f6591), at 86.7% against the 85% bar. `request_select[2]` stuck at 0 in the buffer's count logic came with the buffer rework, and the `latency` run now catches it with cases on every content channel of two radios. The others change nothing that a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), `chosen_valid` stuck at 1 ahead of `pick_select` (read only with `pick_valid`), and two in the block-length logic of common blocks (`refresh_length` and `after_padding`, which no input reaches). Sign-off proved equivalent the case match of code 35 stuck at 1 in the MRU table (`sigx_rumap_mru`). In the RTL that match would resolve codes 36 to 55 as code 35, and `formats` uses all of them, so the verdict does not follow from the RTL; the proof itself was not examined.
-- The bench runs take about 28 s together (best of two, one at a time, while the flow runs), against 31 s for commit b58a7bb measured the same way; the MCS 15 and soft-bit extreme segments added about 3 s. `cap_clk` runs only in `workload`, `reset_core`, `reset_fabric` and `registers`, so the other runs no longer check the trace bus.
+- Three mutants survive over all modules and two in control (27 of 30 and 18 of 20 caught, `make test` on commit ae27414). `request_select[2]` stuck at 0 in the buffer's count logic, which came with the buffer rework, is now caught by the `latency` run, with cases on every content channel of two radios. The survivors change nothing that a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), `chosen_valid` stuck at 1 ahead of `pick_select` (read only with `pick_valid`), and two in the block-length logic of common blocks (`refresh_length` and `after_padding`, which no input reaches). Sign-off proved equivalent the case match of code 35 stuck at 1 in the MRU table (`sigx_rumap_mru`). In the RTL that match would resolve codes 36 to 55 as code 35, and `formats` uses all of them, so the verdict does not follow from the RTL; the proof itself was not examined.
+- The bench runs take about 28 s together on a quiet machine (best of two, one at a time), against 31 s for commit b58a7bb measured the same way. The MCS 15, soft-bit extreme and latency segments added about 5 s, and sign-off counted 41.7 s in the CI run of commit ae27414 while the router shared the machine, against the 40 s that keeps gatesim and mutants quick. `cap_clk` runs only in `workload`, `reset_core`, `reset_fabric` and `registers`, so the other runs no longer check the trace bus.
 - An HE 20 MHz PPDU at MCS 0 with one user over two symbols, with a pause of 40 to 41 or 45 to 47 cycles between them, gives a first record 92 to 94 cycles after the last beat, where the latency table gives 91. The user count then comes back to the soft-bit buffer while the last symbol arrives. The interface states this as a rule (Latency) with up to 3 cycles more, and the `latency` run checks it. Whether the buffer should instead keep the table in this case is open.
 - The combiner's lanes above `cb_count` are forced by `make lanes`, a check of its own outside the bench, since the bench may not reach inside the design.
 
@@ -114,4 +114,4 @@ make scan-chains scan-shift check-slvt xcheck lanes   # own checks (SCAN_DB=...,
 make cases         # regenerate tests/cases from the model
 ```
 
-Detailed routing needs about 48 GB of memory; on a smaller machine, add swap before `make route`. The test command is `make test`. CI (`.ci/run`) runs it on every landing, then the flow through global placement and scan stitching, `signoff run --early` on the stitched database, the floorplan check with its self-test on a broken copy, the unknown-state check with its self-test, the undefined-lane check (`make lanes`, the `formats` run with random values in the combiner's lanes at and above `cb_count`) with its self-test, the scan scripts on a small hand-written case with their self-tests, the SLVT check's self-test and the macro clock check's self-test.
+Detailed routing needs about 48 GB of memory; on a smaller machine, add swap before `make route`. The test command is `make test`. CI (`.ci/run`) runs it on every landing; a run on a clean clone of commit ae27414 passed its 15 steps in 31 minutes on 3 cores, then the flow through global placement and scan stitching, `signoff run --early` on the stitched database, the floorplan check with its self-test on a broken copy, the unknown-state check with its self-test, the undefined-lane check (`make lanes`, the `formats` run with random values in the combiner's lanes at and above `cb_count`) with its self-test, the scan scripts on a small hand-written case with their self-tests, the SLVT check's self-test and the macro clock check's self-test.
