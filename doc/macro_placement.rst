@@ -1,6 +1,6 @@
 .. written by scripts/macro_table.py from 5_1_grt.odb (make macro-table)
 
-Die 157.14 x 314.28 um. Places are the lower-left corners, in um.
+Die 155.52 x 311.04 um. Places are the lower-left corners, in um.
 
 .. list-table::
    :header-rows: 1
@@ -13,46 +13,46 @@ Die 157.14 x 314.28 um. Places are the lower-left corners, in um.
      - orientation
    * - ``u_softbuf.port.bank[0].sram.macro``
      - fakeram_256x128
-     - 38.016
-     - 114.480
+     - 37.152
+     - 112.320
      - R0
    * - ``u_softbuf.port.bank[1].sram.macro``
      - fakeram_256x128
-     - 54.864
-     - 114.480
+     - 54.000
+     - 112.320
      - MY
    * - ``u_softbuf.port.bank[2].sram.macro``
      - fakeram_256x128
-     - 85.968
-     - 114.480
+     - 85.104
+     - 112.320
      - R0
    * - ``u_softbuf.port.bank[3].sram.macro``
      - fakeram_256x128
-     - 102.816
-     - 114.480
+     - 101.952
+     - 112.320
      - MY
    * - ``u_records.u_queue_high.u_macro``
      - fakeram_256x64
-     - 112.752
-     - 34.560
+     - 111.024
+     - 32.400
      - MY
    * - ``u_records.u_queue_low.u_macro``
      - fakeram_256x64
-     - 138.240
-     - 34.560
+     - 136.512
+     - 32.400
      - R0
    * - ``g_decoder[0].u_viterbi.u_decisions.u_macro``
      - fakeregfile_128x64
      - 2.160
-     - 200.880
+     - 198.720
      - MY
    * - ``g_decoder[1].u_viterbi.u_decisions.u_macro``
      - fakeregfile_128x64
-     - 146.448
-     - 200.880
+     - 144.720
+     - 198.720
      - R0
    * - ``g_decoder[2].u_viterbi.u_decisions.u_macro``
      - fakeregfile_128x64
      - 2.160
-     - 77.760
+     - 75.600
      - MY

@@ -30,7 +30,7 @@ The four buffer macros form one band at mid-height in two back-to-back pairs. Th
 
 The band sits at mid-height so that the broadcast bus reaches decoders above and below it over the same distance. Each decision memory stands beside its decoder's add-compare-select array, which writes one row of decisions every step. The record queue takes the corner nearest the ``rec_*`` pins, which the floorplan puts on the east edge below the band.
 
-The places below are those of run 9 (die 157.14 x 314.28 um). The macros are placed by ``flow/floorplan.tcl`` and stay fixed through every later stage.
+The places below are those of run 12 (die 155.52 x 311.04 um, commit 10759e4). The macros are placed by ``flow/floorplan.tcl`` and stay fixed through every later stage.
 
 .. include:: macro_placement.rst
 
