@@ -83,4 +83,16 @@ On the clock-tree database (commit 10759e4), `signoff run --only rtl,equiv,gates
 
 The decision memories' write clocks still take the nearest net of their own tree, since their write-data registers sit behind another clock gate of the decoder. Their write data missed hold by up to 64.8 ps on 316 pins before repair. The register files' write pins are on M4 at one edge, so each delay cell there takes room at the pin edge.
 
-Detailed routing was started on 10 threads at the landing and is recorded in the runs table.
+Detailed routing ran on 10 threads (commit 10759e4, 64 iterations allowed). Its first iteration took 64 minutes, with a peak of 45.9 GB, and left 55,951 violations:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    964      0   1118      0     69      0     49      0
+   EOL                  0   1644      0    470      0    527      0    127      0     18      0      4
+   Metal Spacing      290   1130      0   4824      0   2809      0   1288      0    234      0     58
+   Recheck             51   9184      0   5507      0   1614      0    339      0     20      0      7
+   Short                0   3179    174   1597     58   1689    123    953     15    146      6     47
+   eolKeepOut           0  10254      0   1750      0   2860      0    639      0    102      0     12
+
+The later iterations were running at the landing, so run 12 has no routed database yet.
