@@ -55,7 +55,7 @@ The RTL was frozen at commit 6603e9f, and is open again for the size, the route 
 
 ### Closed
 
-Specification and review table, reference model and case generator, full RTL, self-checking testbench with twelve runs, coverage in CI, constraints for both modes and the flow's own SDC, the kit script, and the flow through placement with its CI gate and floorplan check (issue of the trial netlist). Scan stitching with lockup latches, the scan shift simulation and chain check, the SLVT and unknown-state checks, the clock tree with the macro clock pins on the register tree, the SDC read again after the tree, repair at both corners, and the clock report (`make clock-report`). Hold repair in rounds with the HB delay cells (run 6). Every stage to a final database and GDS, the hand-off views, the own checks on the final database and a whole `signoff run` that ran to the end (run 7), with each miss listed (issue of the first full pass). The macro clock check with its self-test in CI. Flat synthesis within sign-off's size check, with cell counts and the layout picture by unit (`make cell-counts`, `scripts/layout_picture.py`). The EHT multiple-RU codes in the RU map, except 2x996+484, with cases for the large MRUs. Every register read by AHB in the first cycle after each reset ends. The withdrawn-shape check with its self-test in CI, and the macro places of the rebank note written from the database (`make macro-table`). The cell budgets of the combiner, decoders, RU map and soft-bit buffer, with the combiner and decoder reworks and their reviews. The chains stitched again by clock leaf after the tree. The hand-off views with the SDC of both modes, and integration notes with pins, grid, resets, chains and views.
+Specification and review table, reference model and case generator, full RTL, self-checking testbench with twelve runs, coverage in CI, constraints for both modes and the flow's own SDC, the kit script, and the flow through placement with its CI gate and floorplan check (the trial-netlist milestone). Scan stitching with lockup latches, the scan shift simulation and chain check, the SLVT and unknown-state checks, the clock tree with the macro clock pins on the register tree, the SDC read again after the tree, repair at both corners, and the clock report (`make clock-report`). Hold repair in rounds with the HB delay cells (run 6). Every stage to a final database and GDS, the hand-off views, the own checks on the final database and a whole `signoff run` that ran to the end (run 7), with each miss listed (the first full pass). The macro clock check with its self-test in CI. Flat synthesis within sign-off's size check, with cell counts and the layout picture by unit (`make cell-counts`, `scripts/layout_picture.py`). The EHT multiple-RU codes in the RU map, except 2x996+484, with cases for the large MRUs. Every register read by AHB in the first cycle after each reset ends. The withdrawn-shape check with its self-test in CI, and the macro places of the rebank note written from the database (`make macro-table`). The cell budgets of the combiner, decoders, RU map and soft-bit buffer, with the combiner and decoder reworks and their reviews. The chains stitched again by clock leaf after the tree. The hand-off views with the SDC of both modes, and integration notes with pins, grid, resets, chains and views.
 
 ### Open
 
