@@ -81,7 +81,17 @@ Timing and routing
 
 On the clock-tree database (commit 10759e4), `signoff run --only rtl,equiv,gatesim` passes: equiv 6 of 6, rtl 7 of 7 (5 of 82,346 compare points rest on 20,000 random cycles), gatesim 24 of 24. All 12 macro clock pins hang from their own clock's tree (`make check-macro-clocks`), and the 32 chains pass `scripts/scan_chains.py`.
 
-The decision memories' write clocks still take the nearest net of their own tree, since their write-data registers sit behind another clock gate of the decoder. Their write data missed hold by up to 64.8 ps on 316 pins before repair. The register files' write pins are on M4 at one edge, so each delay cell there takes room at the pin edge.
+The decision memories' write clocks took the nearest net of their own tree, since their write-data registers sit behind another clock gate of the decoder, and their write data missed hold by up to 64.8 ps on 316 pins before repair. The register files' write pins are on M4 at one edge, so each delay cell there takes room at the pin edge. The script now takes the root of the macro's own tree in that case. The tree stage and its repair were run again on run 12's placement with that rule, in a scratch folder:
+
+.. code-block:: text
+
+   cts: g_decoder\[0\].u_viterbi.u_decisions.u_macro/wclk from g_decoder\[0\].u_viterbi.gated_clk, root of the tree of ...
+   hold_profile after the tree, before hold repair: 2047 of 81957 endpoints miss hold: SI 1141 (-104.6) D 471 (-58.1)
+       wdata_in 186 (-36.4) wd_in 164 (-16.0) ...
+   hold_repair: round 1, 479 s, worst 10.0 ps, TNS from -24251.5 to 0.0 ps
+   worst slack max -10.64
+
+The write-address and write-enable misses are gone as well. Setup after the repair is -10.6 ps on the ingress port paths (``ing_tdata[10]`` to ``u_ingress.replay_len_err``), against -4.5 ps in run 12 elsewhere; the macro paths do not appear among the worst.
 
 Detailed routing ran on 10 threads (commit 10759e4, 64 iterations allowed). Its first iteration took 64 minutes, with a peak of 45.9 GB, and left 55,951 violations:
 
@@ -95,4 +105,4 @@ Detailed routing ran on 10 threads (commit 10759e4, 64 iterations allowed). Its 
    Short                0   3179    174   1597     58   1689    123    953     15    146      6     47
    eolKeepOut           0  10254      0   1750      0   2860      0    639      0    102      0     12
 
-The later iterations were running at the landing, so run 12 has no routed database yet.
+The second iteration reached 20% in 19 minutes at 46.3 GB, with the machine beginning to swap, and was stopped there, so run 12 has no routed database. The router needs the whole machine at this size.

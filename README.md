@@ -14,7 +14,7 @@ Not signed off. Run 7 is still the only run with a final database, GDS and a who
 
 The combiner, the decoders and the soft-bit buffer have been reworked at the causes of their size. The combiner's copy-sum ring moves only on insert behind a clock gate per row, with a read window beside it (15,914 to 9,877 cells). Each decoder keeps halved path metrics in 10 bits, compares beside its candidate adders and shifts its row register (about 13,100 to 10,700). The buffer reads its tables through one-hot and-or trees instead of indexed shifters (43,487 to 40,466). The specification now derives each unit's cell budget from its state and ports, and the combiner and decoder changes were reviewed again from the requirements and the changed plan ([doc/design_review.rst](doc/design_review.rst)). Flat synthesis gives 106,975 cells, against 116,232 in run 9 ([runs/cell_counts.txt](runs/cell_counts.txt), run 12). That is still twice the requirements' estimate of about 50,000.
 
-After the tree, the chains are now stitched again by clock leaf, so that a scan input is fed from its own leaf ([runs/leaf_order.rst](runs/leaf_order.rst)). Run 11 took hold repair after the tree from run 9's 7,906 delay cells in 63 minutes to one round of under 4 minutes, and its wire and lockup faults were fixed for run 12. Run 12, the current RTL, reached setup at -4.5 ps and hold at +8.6 ps after the tree with one round of hold repair, and global routing in 12 minutes with no overflow, setup at -0.67 ps (TNS -0.94 ps), hold at +10.0 ps and no slew or capacitance miss on the estimate. Its router's first iteration took 64 minutes on 10 threads, peaked at 45.9 GB and left 55,951 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3; the later iterations were running at this landing. No run since run 7 has been routed to the end.
+After the tree, the chains are now stitched again by clock leaf, so that a scan input is fed from its own leaf ([runs/leaf_order.rst](runs/leaf_order.rst)). Run 11 took hold repair after the tree from run 9's 7,906 delay cells in 63 minutes to one round of under 4 minutes, and its wire and lockup faults were fixed for run 12. Run 12, the current RTL, reached setup at -4.5 ps and hold at +8.6 ps after the tree with one round of hold repair, and global routing in 12 minutes with no overflow, setup at -0.67 ps (TNS -0.94 ps), hold at +10.0 ps and no slew or capacitance miss on the estimate. Its router's first iteration took 64 minutes on 10 threads, peaked at 45.9 GB and left 55,951 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3. The second iteration, slowed by swap at 46.3 GB, was stopped at 20% after 19 minutes. No run since run 7 has been routed to the end.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -62,12 +62,12 @@ Specification and review table, reference model and case generator, full RTL, se
 Each is listed in [signoff/pending](signoff/pending) or below.
 
 - Run 7's whole `signoff run` fails in size, equiv, rtl, gatesim, power, ir, lvs, routing, drc, electrical, clocks and slack, each with its figure and cause in [signoff/pending](signoff/pending). Size now passes on the flat netlist.
-- Run 12 goes on from its router's first iteration: the later iterations, antenna repair, the final stage with the ECO, GDS, views and a whole `signoff run`. Its stage databases are in the build folder and not in the repository; `make signoff` rebuilds them from a clean checkout.
+- Run 12 goes on from its router's first iteration: the later iterations (with nothing else on the machine), antenna repair, the final stage with the ECO, GDS, views and a whole `signoff run`. Its stage databases are in the build folder and not in the repository; `make signoff` rebuilds them from a clean checkout.
 - Detailed routing has not converged on any run: the router's first iteration took about 90 minutes and 42 to 48 GB on runs 7 to 9, and 64 minutes and 45.9 GB on run 12, and left 28,000 to 56,000 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3. No antenna repair was run on a routed database.
 - The design is about twice its planned size: 106,975 synthesized cells against about 50,000. The derived budgets put the soft-bit buffer at about 33,000 cells (40,466), the RU map at about 12,100 (12,009), each decoder at about 11,560 (about 10,700) and the combiner at about 9,100 (9,877), since 64 queue states, 64 RU map contexts and the soft-bit store are kept in flip-flops. Moving the buffer's per-queue PPDU fields to one copy per radio is not exact, since nothing orders one radio's PPDUs across its content channels. The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes while the requirements' estimate is missed.
 - The combiner sets the sustained rate (2,311 steps per 1,000 cycles at MCS 3, 36% above the requirement). At the real rate, EHT-SIG MCS 15 is its worst case: the `paced` run now offers eight radios of it at their arrival times and the backlog stays at 0, but the combiner's own busy share there has not been measured (the design review's count is about 3,904 of every 4,000 cycles).
 - Hold on the routed wires: run 7 missed by 9.6 ps at FF on 9 endpoints. Run 11 missed by 46.6 ps at global route on four lockup latches that the first leaf order placed far from their launching flops; the order was rewritten, and run 12 met hold at global route.
-- The decision memories' write clocks hang from the nearest net of their own tree, since their write-data registers sit on another clock gate, and their write data missed hold by up to 64.8 ps on 316 pins before repair in run 12.
+- The decision memories' write clocks hung from the nearest net of their own tree in run 12, since their write-data registers sit behind another clock gate, and their write data missed hold by up to 64.8 ps on 316 pins before repair. They now hang from the root of that tree: on run 12's placement, a trial of the tree and its repair outside the build folder gave 186 misses of up to 36.4 ps, one round of hold repair, and setup after the tree at -10.6 ps on the ingress port paths (-4.5 ps in run 12). No run has routed with this rule yet.
 - Clock slew on the routed wires: 34 clock pins over 60 ps at TT in run 7. The worst is on a leaf net whose buffer stands 40 to 50 um from its 13 sinks; the others were not examined.
 - The ECO's setup figure is the flow's timing on a trial; sign-off has not read an ECO'd database.
 - The clock gates' enable pins hold many of the worst setup paths before repair (the soft-bit buffer's slot-list gates in runs 11 and 12).
