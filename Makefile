@@ -81,8 +81,11 @@ route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/hold_repair.tcl
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
+# the router's resident memory grows with glibc's per-thread arenas; it runs on jemalloc where the machine has it
+JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /lib/x86_64-linux-gnu/libjemalloc.so.2))
+
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl
-	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+	LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 final: $(BUILD)/6_final.odb
 

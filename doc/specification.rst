@@ -207,4 +207,4 @@ Flow
 
 Synthesis runs in OpenROAD-flow-scripts on a copy of the ASAP7 platform that the kit script makes at build time without the withdrawn fakeram7_256x256, so that any instance of it fails the build. The stages after synthesis are the project's own Tcl: floorplan and macros, power grid, scan swap and stitch, placement, clock tree, routing and ECO, each saving a database.
 
-Clock trees are built on the placed, stitched design with the macro clock pins held out: each macro's clock pin then gets a buffer of its own, fed from the net above the leaf of the register that launches its write data (its read address for a read clock), so that the macro's edge comes with that register's rather than on a tree of its own. Where that register sits behind a clock gate, the buffer is fed from the net of the tree that feeds the gate, so the macro's edge comes a little before the register's. Where the gate hangs outside the macro's own tree, the buffer is fed from that tree's root. Clock wires are estimated on M5. After the tree the SDC is read again, so that the port budgets count from the registers' mean arrival, and setup, SLVT recovery (an SLVT cell with more than 150 ps to spare goes to RVT) and hold repair run at both corners. Global routing repairs again on its wires, repairs antennas, and detailed routing runs on M1 to M7; fill, the final database and the stream-out through the platform's layer map follow.
+Clock trees are built on the placed, stitched design with the macro clock pins held out: each macro's clock pin then gets a buffer of its own, fed from the net above the leaf of the register that launches its write data (its read address for a read clock), so that the macro's edge comes with that register's rather than on a tree of its own. Where that register sits behind a clock gate, the buffer is fed from the net of the tree that feeds the gate, so the macro's edge comes a little before the register's. Where the gate hangs outside the macro's own tree, the buffer is fed from the net of that tree whose driver lies nearest the pin. Clock wires are estimated on M5. After the tree the SDC is read again, so that the port budgets count from the registers' mean arrival, and setup, SLVT recovery (an SLVT cell with more than 150 ps to spare goes to RVT) and hold repair run at both corners. Global routing repairs again on its wires, repairs antennas, and detailed routing runs on M1 to M7; fill, the final database and the stream-out through the platform's layer map follow.

@@ -142,12 +142,27 @@ foreach entry $macro_clocks {
         }
     }
 
-    # otherwise the root of the pin's own tree, so that the macro's edge comes before the registers of every
-    # branch below it: the register sits behind a gate that the tree does not reach. run 12 took the nearest
-    # net of the tree there, and the decision memories' write data missed hold by up to 64.8 ps at 316 pins
+    # otherwise the net of the tree whose driver is nearest the pin
     if {[lsearch -exact $tree $source] < 0} {
-        set source [lindex $tree 0]
-        set reason "root of the tree of $original_name, as [$flop getName] is behind a gate outside it"
+        set pin_box [$iterm getBBox]
+        set nearest {}
+        foreach net $tree {
+            set drivers [$net getBTerms]
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend drivers $other
+                }
+            }
+            foreach driver $drivers {
+                set box [$driver getBBox]
+                set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
+                if {$nearest eq {} || $distance < $nearest} {
+                    set nearest $distance
+                    set source $net
+                }
+            }
+        }
+        set reason "nearest driver in the tree of $original_name, as the leaf of [$flop getName] is outside it"
     }
 
     set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$count"]

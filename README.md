@@ -67,7 +67,7 @@ Each is listed in [signoff/pending](signoff/pending) or below.
 - The design is about twice its planned size: 106,975 synthesized cells against about 50,000. The derived budgets put the soft-bit buffer at about 33,000 cells (40,466), the RU map at about 12,100 (12,009), each decoder at about 11,560 (about 10,700) and the combiner at about 9,100 (9,877), since 64 queue states, 64 RU map contexts and the soft-bit store are kept in flip-flops. Moving the buffer's per-queue PPDU fields to one copy per radio is not exact, since nothing orders one radio's PPDUs across its content channels. The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes while the requirements' estimate is missed.
 - The combiner sets the sustained rate (2,311 steps per 1,000 cycles at MCS 3, 36% above the requirement). At the real rate, EHT-SIG MCS 15 is its worst case: the `paced` run now offers eight radios of it at their arrival times and the backlog stays at 0, but the combiner's own busy share there has not been measured (the design review's count is about 3,904 of every 4,000 cycles).
 - Hold on the routed wires: run 7 missed by 9.6 ps at FF on 9 endpoints. Run 11 missed by 46.6 ps at global route on four lockup latches that the first leaf order placed far from their launching flops; the order was rewritten, and run 12 met hold at global route.
-- The decision memories' write clocks hung from the nearest net of their own tree in run 12, since their write-data registers sit behind another clock gate, and their write data missed hold by up to 64.8 ps on 316 pins before repair. They now hang from the root of that tree: on run 12's placement, a trial of the tree and its repair outside the build folder gave 186 misses of up to 36.4 ps, one round of hold repair, and setup after the tree at -10.6 ps on the ingress port paths (-4.5 ps in run 12). No run has routed with this rule yet.
+- The decision memories' write clocks hang from the nearest net of their own tree, since their write-data registers sit behind another clock gate; in run 12 their write data missed hold by up to 64.8 ps on 316 pins before repair, and one round of hold repair cleared it. A trial that hung them from the root of that tree instead (on run 12's placement, outside the build folder) gave 186 misses of up to 36.4 ps, but setup after the tree of -10.6 ps on the ingress port paths against -4.5 ps, so the routed run keeps run 12's rule.
 - Clock slew on the routed wires: 34 clock pins over 60 ps at TT in run 7. The worst is on a leaf net whose buffer stands 40 to 50 um from its 13 sinks; the others were not examined.
 - The ECO's setup figure is the flow's timing on a trial; sign-off has not read an ECO'd database.
 - The clock gates' enable pins hold many of the worst setup paths before repair (the soft-bit buffer's slot-list gates in runs 11 and 12).
