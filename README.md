@@ -68,6 +68,7 @@ Each is listed in [signoff/pending](signoff/pending) or below.
 - The combiner sets the sustained rate (2,311 steps per 1,000 cycles at MCS 3, 36% above the requirement). At the real rate, EHT-SIG MCS 15 is its worst case: the `paced` run now offers eight radios of it at their arrival times and the backlog stays at 0, but the combiner's own busy share there has not been measured (the design review's count is about 3,904 of every 4,000 cycles).
 - Hold on the routed wires: run 7 missed by 9.6 ps at FF on 9 endpoints. Run 11 missed by 46.6 ps at global route on four lockup latches that the first leaf order placed far from their launching flops; the order was rewritten, and run 12 met hold at global route.
 - The decision memories' write clocks hang from the nearest net of their own tree, since their write-data registers sit behind another clock gate; in run 12 their write data missed hold by up to 64.8 ps on 316 pins before repair, and one round of hold repair cleared it. A trial that hung them from the root of that tree instead (on run 12's placement, outside the build folder) gave 186 misses of up to 36.4 ps, but setup after the tree of -10.6 ps on the ingress port paths against -4.5 ps, so the routed run keeps run 12's rule.
+- The trace bus's first register stage is not along the north edge, as the specification's floorplan places it. In run 12 the placer put its 512 data flops at y = 2 to 87 um, beside the second stage near the south edge. That leaves the long run on the input ports' nets from the north edge, whose global-route guides lie mostly on M5 (85,205 um) and partly on M7 (38,160 um) and M3 (17,004 um). The stage-to-stage nets are short (about 19 um each). This is why M7 was only 9% used at global route. Timing passes at global route, but the M5 run crosses the macro field that the specification keeps for the decoders and buffer reads. The flow does not yet place the first stage, and no run has tried it (`scripts/trace_layers.tcl` on run 12's global-route database; on the placed database, which has no guides, it stops with an error).
 - Clock slew on the routed wires: 34 clock pins over 60 ps at TT in run 7. The worst is on a leaf net whose buffer stands 40 to 50 um from its 13 sinks; the others were not examined.
 - The ECO's setup figure is the flow's timing on a trial; sign-off has not read an ECO'd database.
 - The clock gates' enable pins hold many of the worst setup paths before repair (the soft-bit buffer's slot-list gates in runs 11 and 12).
