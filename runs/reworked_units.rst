@@ -81,7 +81,7 @@ Timing and routing
 
 On the clock-tree database (commit 10759e4), `signoff run --only rtl,equiv,gatesim` passes: equiv 6 of 6, rtl 7 of 7 (5 of 82,346 compare points rest on 20,000 random cycles), gatesim 24 of 24. All 12 macro clock pins hang from their own clock's tree (`make check-macro-clocks`), and the 32 chains pass `scripts/scan_chains.py`.
 
-The decision memories' write clocks took the nearest net of their own tree, since their write-data registers sit behind another clock gate of the decoder, and their write data missed hold by up to 64.8 ps on 316 pins before repair. The register files' write pins are on M4 at one edge, so each delay cell there takes room at the pin edge. The script now takes the root of the macro's own tree in that case. The tree stage and its repair were run again on run 12's placement with that rule, in a scratch folder:
+The decision memories' write clocks took the nearest net of their own tree, since their write-data registers sit behind another clock gate of the decoder, and their write data missed hold by up to 64.8 ps on 316 pins before repair. The register files' write pins are on M4 at one edge, so each delay cell there takes room at the pin edge. A rule that takes the root of the macro's own tree in that case was tried: the tree stage and its repair were run again on run 12's placement with it, in a scratch folder:
 
 .. code-block:: text
 
@@ -91,7 +91,7 @@ The decision memories' write clocks took the nearest net of their own tree, sinc
    hold_repair: round 1, 479 s, worst 10.0 ps, TNS from -24251.5 to 0.0 ps
    worst slack max -10.64
 
-The write-address and write-enable misses are gone as well. Setup after the repair is -10.6 ps on the ingress port paths (``ing_tdata[10]`` to ``u_ingress.replay_len_err``), against -4.5 ps in run 12 elsewhere; the macro paths do not appear among the worst.
+The write-address and write-enable misses are gone as well. Setup after the repair is -10.6 ps on the ingress port paths (``ing_tdata[10]`` to ``u_ingress.replay_len_err``), against -4.5 ps in run 12 elsewhere; the macro paths do not appear among the worst. Since hold repair cleared run 12's misses in one round anyway and the rule cost 6 ps of setup, the rule was withdrawn (commit 1400c67) and run 12's tree was routed as it was.
 
 Detailed routing ran on 10 threads (commit 10759e4, 64 iterations allowed). Its first iteration took 64 minutes, with a peak of 45.9 GB, and left 55,951 violations:
 
