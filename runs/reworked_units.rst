@@ -106,3 +106,29 @@ Detailed routing ran on 10 threads (commit 10759e4, 64 iterations allowed). Its 
    eolKeepOut           0  10254      0   1750      0   2860      0    639      0    102      0     12
 
 The second iteration reached 20% in 19 minutes at 46.3 GB, with the machine beginning to swap, and was stopped there, so run 12 has no routed database. The router needs the whole machine at this size.
+
+Detailed routing, second attempt
+--------------------------------
+
+Run 12's global-route database was routed again from the start on 12 threads (commit 1400c67, 64 iterations allowed), with the router on jemalloc and nothing else on the machine but a CI run (ba1f1b5, 3 cores) during the second and third iterations. At the same points of the first iteration, glibc had held 31 to 37 GB and jemalloc held 9.8 to 32 GB, since it hands freed memory back. The first iteration left the same 55,951 violations as the first attempt on 10 threads.
+
+.. code-block:: text
+
+   iteration   time      peak      violations after it
+   0           58:17     40.7 GB   55,951
+   1           91:24     41.5 GB   10,834
+   2           96:22     41.5 GB    8,586   (CI shared the machine)
+
+After iteration 2, the violations are:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    288      0    223      0     20      0     19      0
+   EOL                  0    209      0    135      0    157      0     39      0      7      0      2
+   Metal Spacing       97    262      0   1717      0    641      0    190      0     81      0      8
+   Recheck             18    489      0    285      0     23      0      0      0      0      0      0
+   Short                0    280     20    397      8    283      8     55      1     25      0      5
+   eolKeepOut           0    993      0    550      0    826      0    183      0     36      0      6
+
+The routed wire is 1,192,507 um long, against 1,441,785 um estimated at global route.

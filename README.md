@@ -14,15 +14,15 @@ Not signed off. Run 7 is still the only run with a final database, GDS and a who
 
 The combiner, the decoders and the soft-bit buffer have been reworked at the causes of their size. The combiner's copy-sum ring moves only on insert behind a clock gate per row, with a read window beside it (15,914 to 9,877 cells). Each decoder keeps halved path metrics in 10 bits, compares beside its candidate adders and shifts its row register (about 13,100 to 10,700). The buffer reads its tables through one-hot and-or trees instead of indexed shifters (43,487 to 40,466). The specification now derives each unit's cell budget from its state and ports, and the combiner and decoder changes were reviewed again from the requirements and the changed plan ([doc/design_review.rst](doc/design_review.rst)). Flat synthesis gives 106,975 cells, against 116,232 in run 9 ([runs/cell_counts.txt](runs/cell_counts.txt), run 12). That is still twice the requirements' estimate of about 50,000.
 
-After the tree, the chains are now stitched again by clock leaf, so that a scan input is fed from its own leaf ([runs/leaf_order.rst](runs/leaf_order.rst)). Run 11 took hold repair after the tree from run 9's 7,906 delay cells in 63 minutes to one round of under 4 minutes, and its wire and lockup faults were fixed for run 12. Run 12, the current RTL, reached setup at -4.5 ps and hold at +8.6 ps after the tree with one round of hold repair, and global routing in 12 minutes with no overflow, setup at -0.67 ps (TNS -0.94 ps), hold at +10.0 ps and no slew or capacitance miss on the estimate. Its router's first iteration took 64 minutes on 10 threads, peaked at 45.9 GB and left 55,951 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3. The second iteration, slowed by swap at 46.3 GB, was stopped at 20% after 19 minutes. No run since run 7 has been routed to the end.
+After the tree, the chains are now stitched again by clock leaf, so that a scan input is fed from its own leaf ([runs/leaf_order.rst](runs/leaf_order.rst)). Run 11 took hold repair after the tree from run 9's 7,906 delay cells in 63 minutes to one round of under 4 minutes, and its wire and lockup faults were fixed for run 12. Run 12, the current RTL, reached setup at -4.5 ps and hold at +8.6 ps after the tree with one round of hold repair, and global routing in 12 minutes with no overflow, setup at -0.67 ps (TNS -0.94 ps), hold at +10.0 ps and no slew or capacitance miss on the estimate. Its router was started again from the global-route database on 12 threads, with jemalloc in place of glibc's allocator, which kept the peak at 41.5 GB with no swap. Iterations 0, 1 and 2 took 58, 91 and 96 minutes and left 55,951, 10,834 and 8,586 violations, most of them spacing and end-of-line keep-out on M2 to M4 ([runs/reworked_units.rst](runs/reworked_units.rst)). The router writes no database before it ends, and it was still in its later iterations when this session's work had to land, so no run since run 7 has been routed to the end.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate, `workload` | at least 1,700 steps per 1,000 cycles | 2,313 | bench on RTL, commit ae27414 |
-| soft-buffer read latency, `latency` | at most 4 cycles | 4 | bench on RTL, commit ae27414 |
-| bench runs | all pass | 12 of 12 | `make test` in a CI run on a clean clone, commit ae27414 |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | `make test`, commit ae27414 |
-| line and branch coverage | 90% each | 99.3% of lines, 99.0% of branches | `make test`, commit ae27414 |
+| sustained rate, `workload` | at least 1,700 steps per 1,000 cycles | 2,313 | bench on RTL, commit ba1f1b5 (CI run) |
+| soft-buffer read latency, `latency` | at most 4 cycles | 4 | bench on RTL, commit ba1f1b5 (CI run) |
+| bench runs | all pass | 12 of 12 | `make test` in a CI run on a clean clone, commit ba1f1b5 |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | `make test`, commit ba1f1b5 |
+| line and branch coverage | 90% each | 99.3% of lines, 99.0% of branches | `make test`, commit ba1f1b5 |
 | synthesized cells | at most 150,000 (1.5 x the limits' 100,000); the requirements plan about 50,000 | 106,980 (116,230 in run 9, 172,585 in run 4) | run 12, `signoff run --only size` |
 | placed cells | about 50,000 | 107,777, of which 291 ties | run 12, `make cell-counts` |
 | utilization at floorplan | 52% | 51.87% | run 12 |
@@ -35,7 +35,7 @@ After the tree, the chains are now stitched again by clock leaf, so that a scan 
 | setup and hold after the clock tree | not negative | setup -4.5 ps (TNS -10 ps), hold +8.6 ps, after one round of hold repair (513 s) | run 12 |
 | global-route overflow | none | 0 on every layer, 33.7% of the capacity used | run 12 |
 | setup and hold at global route | not negative | setup -0.67 ps (TNS -0.94 ps), hold +10.0 ps, no slew or capacitance miss on the placement estimate (run 11: -18.3 ps, and -46.6 ps of hold on 4 lockups) | run 12 |
-| detailed routing | no DRC violation | 55,951 after the first iteration, 64 minutes, peak 45.9 GB (run 12); 55,071 in run 7 | run 12 |
+| detailed routing | no DRC violation | 55,951, 10,834 and 8,586 after iterations 0, 1 and 2 (58, 91 and 96 minutes on 12 threads, peak 41.5 GB); not ended | run 12's global-route database, commit 1400c67 |
 | setup and hold on extracted wires | not negative | setup -35.3 ps at SS (158 endpoints), hold -9.6 ps at FF (9 endpoints) | run 7, `signoff run` |
 | gate-level bench on the final netlist | all pass | 0 of 12 (12 of 12 on the synthesized netlist) | run 7, `signoff run` |
 | gate-level bench on the clock-tree netlist | all pass | 24 of 24 (12 runs on each netlist) | run 12, `signoff run --only rtl,equiv,gatesim` on `4_1_cts.odb` |
@@ -62,8 +62,8 @@ Specification and review table, reference model and case generator, full RTL, se
 Each is listed in [signoff/pending](signoff/pending) or below.
 
 - Run 7's whole `signoff run` fails in size, equiv, rtl, gatesim, power, ir, lvs, routing, drc, electrical, clocks and slack, each with its figure and cause in [signoff/pending](signoff/pending). Size now passes on the flat netlist.
-- Run 12 goes on from its router's first iteration: the later iterations (with nothing else on the machine), antenna repair, the final stage with the ECO, GDS, views and a whole `signoff run`. Its stage databases are in the build folder and not in the repository; `make signoff` rebuilds them from a clean checkout.
-- Detailed routing has not converged on any run: the router's first iteration took about 90 minutes and 42 to 48 GB on runs 7 to 9, and 64 minutes and 45.9 GB on run 12, and left 28,000 to 56,000 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3. No antenna repair was run on a routed database.
+- Run 12 goes on from its router's third iteration: the router's later iterations, antenna repair, the final stage with the ECO, GDS, views and a whole `signoff run`. Its first three iterations take about four hours on 12 threads, and the router writes nothing until it ends, so the route should be cut after iteration 2 (`DRT_ITERATIONS=2`) to keep a database, and continued from it. Its stage databases are in the build folder and not in the repository; `make signoff` rebuilds them from a clean checkout.
+- Detailed routing has not converged on any run. The router's first iteration took about 90 minutes and 42 to 48 GB on runs 7 to 9, and 58 to 64 minutes and 41 to 46 GB on run 12, and left 28,000 to 56,000 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3. On run 12 the count fell to 8,586 after iteration 2, with M3 spacing (1,717), M2 end-of-line keep-out (993) and M4 end-of-line keep-out (826) the most. Each of the first three iterations takes one to one and a half hours at this size. No antenna repair was run on a routed database.
 - The design is about twice its planned size: 106,975 synthesized cells against about 50,000. The derived budgets put the soft-bit buffer at about 33,000 cells (40,466), the RU map at about 12,100 (12,009), each decoder at about 11,560 (about 10,700) and the combiner at about 9,100 (9,877), since 64 queue states, 64 RU map contexts and the soft-bit store are kept in flip-flops. Moving the buffer's per-queue PPDU fields to one copy per radio is not exact, since nothing orders one radio's PPDUs across its content channels. The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes while the requirements' estimate is missed.
 - The combiner sets the sustained rate (2,311 steps per 1,000 cycles at MCS 3, 36% above the requirement). At the real rate, EHT-SIG MCS 15 is its worst case: the `paced` run now offers eight radios of it at their arrival times and the backlog stays at 0, but the combiner's own busy share there has not been measured (the design review's count is about 3,904 of every 4,000 cycles).
 - Hold on the routed wires: run 7 missed by 9.6 ps at FF on 9 endpoints. Run 11 missed by 46.6 ps at global route on four lockup latches that the first leaf order placed far from their launching flops; the order was rewritten, and run 12 met hold at global route.
@@ -73,8 +73,8 @@ Each is listed in [signoff/pending](signoff/pending) or below.
 - The ECO's setup figure is the flow's timing on a trial; sign-off has not read an ECO'd database.
 - The clock gates' enable pins hold many of the worst setup paths before repair (the soft-bit buffer's slot-list gates in runs 11 and 12).
 - EHT 2x996+484-tone MRU codes (256 to 303) are not resolved, since one subfield does not say which three 80 MHz subblocks the MRU spans: a content channel that uses one is reported as a lost common field. The other MRU codes are resolved from a public decoder's table, which gives a draft's layout; the published table was not checked (doc/formats.rst, EHT subfields).
-- Three mutants survive over all modules and two in control (27 of 30 and 18 of 20 caught, `make test` on commit ae27414). `request_select[2]` stuck at 0 in the buffer's count logic, which came with the buffer rework, is now caught by the `latency` run, with cases on every content channel of two radios. The survivors change nothing that a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), `chosen_valid` stuck at 1 ahead of `pick_select` (read only with `pick_valid`), and two in the block-length logic of common blocks (`refresh_length` and `after_padding`, which no input reaches). Sign-off proved equivalent the case match of code 35 stuck at 1 in the MRU table (`sigx_rumap_mru`). In the RTL that match would resolve codes 36 to 55 as code 35, and `formats` uses all of them, so the verdict does not follow from the RTL; the proof itself was not examined.
-- The bench runs take about 28 s together on a quiet machine (best of two, one at a time), against 31 s for commit b58a7bb measured the same way. The MCS 15, soft-bit extreme and latency segments added about 5 s, and sign-off counted 41.7 s in the CI run of commit ae27414 while the router shared the machine, against the 40 s that keeps gatesim and mutants quick. `cap_clk` runs only in `workload`, `reset_core`, `reset_fabric` and `registers`, so the other runs no longer check the trace bus.
+- Three mutants survive over all modules and two in control (27 of 30 and 18 of 20 caught, `make test` on commits ae27414 and ba1f1b5). `request_select[2]` stuck at 0 in the buffer's count logic, which came with the buffer rework, is now caught by the `latency` run, with cases on every content channel of two radios. The survivors change nothing that a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), `chosen_valid` stuck at 1 ahead of `pick_select` (read only with `pick_valid`), and two in the block-length logic of common blocks (`refresh_length` and `after_padding`, which no input reaches). Sign-off proved equivalent the case match of code 35 stuck at 1 in the MRU table (`sigx_rumap_mru`). In the RTL that match would resolve codes 36 to 55 as code 35, and `formats` uses all of them, so the verdict does not follow from the RTL; the proof itself was not examined.
+- The bench runs take about 28 s together on a quiet machine (best of two, one at a time), against 31 s for commit b58a7bb measured the same way. The MCS 15, soft-bit extreme and latency segments added about 5 s, and sign-off counted 41.7 s in the CI run of commit ae27414 and 38.6 s in that of commit ba1f1b5, each with the router on the other cores, against the 40 s that keeps gatesim and mutants quick. `cap_clk` runs only in `workload`, `reset_core`, `reset_fabric` and `registers`, so the other runs no longer check the trace bus.
 - An HE 20 MHz PPDU at MCS 0 with one user over two symbols, with a pause of 40 to 41 or 45 to 47 cycles between them, gives a first record 92 to 94 cycles after the last beat, where the latency table gives 91. The user count then comes back to the soft-bit buffer while the last symbol arrives. The interface states this as a rule (Latency) with up to 3 cycles more, and the `latency` run checks it. Whether the buffer should instead keep the table in this case is open.
 - The combiner's lanes above `cb_count` are forced by `make lanes`, a check of its own outside the bench, since the bench may not reach inside the design.
 
@@ -115,4 +115,4 @@ make scan-chains scan-shift check-slvt xcheck lanes   # own checks (SCAN_DB=...,
 make cases         # regenerate tests/cases from the model
 ```
 
-Detailed routing needs about 48 GB of memory; on a smaller machine, add swap before `make route`. The test command is `make test`. CI (`.ci/run`) runs it on every landing, then the flow through global placement and scan stitching, `signoff run --early` on the stitched database, the floorplan check with its self-test on a broken copy, the unknown-state check with its self-test, the undefined-lane check (`make lanes`, the `formats` run with random values in the combiner's lanes at and above `cb_count`) with its self-test, the scan scripts on a small hand-written case with their self-tests, the SLVT check's self-test and the macro clock check's self-test. A run on a clean clone of commit ae27414 passed its 15 steps in 31 minutes on 3 cores.
+Detailed routing needs about 42 GB of memory on 12 threads (with jemalloc, which the route stage takes where the machine has it); on a smaller machine, add swap before `make route`. The test command is `make test`. CI (`.ci/run`) runs it on every landing, then the flow through global placement and scan stitching, `signoff run --early` on the stitched database, the floorplan check with its self-test on a broken copy, the unknown-state check with its self-test, the undefined-lane check (`make lanes`, the `formats` run with random values in the combiner's lanes at and above `cb_count`) with its self-test, the scan scripts on a small hand-written case with their self-tests, the SLVT check's self-test and the macro clock check's self-test. A run on a clean clone of commit ba1f1b5 passed its 15 steps in 40 minutes on 3 cores, with the router on the other 12.
