@@ -1,4 +1,7 @@
-read_db build/flow/5_1_grt.odb
+# DRT_FROM continues a route that DRT_ITERATIONS cut short, from the database that run wrote: the router keeps
+# its wires and repairs their violations. On the platform's small example design, a route cut after its first
+# iteration with 63 violations and routed again this way ended with none and the same wire length.
+read_db [expr {[info exists ::env(DRT_FROM)] ? $::env(DRT_FROM) : "build/flow/5_1_grt.odb"}]
 source flow/read_libs.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7

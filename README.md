@@ -62,7 +62,7 @@ Specification and review table, reference model and case generator, full RTL, se
 Each is listed in [signoff/pending](signoff/pending) or below.
 
 - Run 7's whole `signoff run` fails in size, equiv, rtl, gatesim, power, ir, lvs, routing, drc, electrical, clocks and slack, each with its figure and cause in [signoff/pending](signoff/pending). Size now passes on the flat netlist.
-- Run 12 goes on from its router's third iteration: the router's later iterations, antenna repair, the final stage with the ECO, GDS, views and a whole `signoff run`. Its first three iterations take about four hours on 12 threads, and the router writes nothing until it ends, so the route should be cut after iteration 2 (`DRT_ITERATIONS=2`) to keep a database, and continued from it. Its stage databases are in the build folder and not in the repository; `make signoff` rebuilds them from a clean checkout.
+- Run 12 goes on from its router's third iteration: the router's later iterations, antenna repair, the final stage with the ECO, GDS, views and a whole `signoff run`. Its first three iterations take about four hours on 12 threads, and the router writes nothing until it ends, so the next attempt should cut it after iteration 2 (`DRT_ITERATIONS=2`) to keep a database and continue from that database (`make route-more`). Continuing a cut route was tried only on the platform's small example design, where a route cut after its first iteration with 63 violations ended with none. Its stage databases are in the build folder and not in the repository; `make signoff` rebuilds them from a clean checkout.
 - Detailed routing has not converged on any run. The router's first iteration took about 90 minutes and 42 to 48 GB on runs 7 to 9, and 58 to 64 minutes and 41 to 46 GB on run 12, and left 28,000 to 56,000 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3. On run 12 the count fell to 8,586 after iteration 2, with M3 spacing (1,717), M2 end-of-line keep-out (993) and M4 end-of-line keep-out (826) the most. Each of the first three iterations takes one to one and a half hours at this size. No antenna repair was run on a routed database.
 - The design is about twice its planned size: 106,975 synthesized cells against about 50,000. The derived budgets put the soft-bit buffer at about 33,000 cells (40,466), the RU map at about 12,100 (12,009), each decoder at about 11,560 (about 10,700) and the combiner at about 9,100 (9,877), since 64 queue states, 64 RU map contexts and the soft-bit store are kept in flip-flops. Moving the buffer's per-queue PPDU fields to one copy per radio is not exact, since nothing orders one radio's PPDUs across its content channels. The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes while the requirements' estimate is missed.
 - The combiner sets the sustained rate (2,311 steps per 1,000 cycles at MCS 3, 36% above the requirement). At the real rate, EHT-SIG MCS 15 is its worst case: the `paced` run now offers eight radios of it at their arrival times and the backlog stays at 0, but the combiner's own busy share there has not been measured (the design review's count is about 3,904 of every 4,000 cycles).
@@ -106,6 +106,7 @@ make place         # placement with setup repair and SLVT recovery
 make cts           # clock trees, then repair at both corners on the built trees
 make route final gds   # global and detailed routing, fill, final database, stream-out
 DRT_ITERATIONS=0 ANTENNA_ROUNDS=0 make route   # a first pass: the router's first iteration only
+DRT_ITERATIONS=2 ANTENNA_ROUNDS=0 make route; make route-more   # the route in two runs, with a database between them
 make views         # hand-off views: GDS, LEF abstract, netlist, SDC, Liberty and SPEF at each corner
 make signoff       # every stage, the views, the whole signoff run and the project's own checks
 make cell-counts   # cells per unit after synthesis and placement
