@@ -133,4 +133,4 @@ After iteration 2, the violations are:
 
 The routed wire is 1,192,507 um long, against 1,441,785 um estimated at global route.
 
-Cell density on the global-route database is even, so the router's time does not come from a few crowded spots: of 1,605 bins of 5 x 5 um outside the macros, 913 hold 50 to 70% cell area, 58 more than 80% and 4 more than 90% (worst 96%), with a median of 297 signal pins a bin. The router's hour or more per iteration follows from the design's size. Where its violations lie was not read, since the router writes its violation report every fifth iteration and at its end.
+Cell density on the global-route database is even, so the router's time does not come from a few crowded spots: of 1,605 bins of 5 x 5 um outside the macros, 913 hold 50 to 70% cell area, 58 more than 80% and 4 more than 90% (worst 96%), with a median of 297 signal pins a bin. The hour or more per iteration is then more likely to follow from the design's size than from crowding. Where its violations lie was not read, since the router writes its violation report every fifth iteration and at its end.
