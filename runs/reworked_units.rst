@@ -118,6 +118,7 @@ Run 12's global-route database was routed again from the start on 12 threads (co
    0           58:17     40.7 GB   55,951
    1           91:24     41.5 GB   10,834
    2           96:22     41.5 GB    8,586   (CI shared the machine)
+   3           76:58     41.5 GB    2,486
 
 After iteration 2, the violations are:
 
@@ -131,6 +132,6 @@ After iteration 2, the violations are:
    Short                0    280     20    397      8    283      8     55      1     25      0      5
    eolKeepOut           0    993      0    550      0    826      0    183      0     36      0      6
 
-The routed wire is 1,192,507 um long, against 1,441,785 um estimated at global route.
+After iteration 3, 2,486 violations were left: M3 spacing 550, M2 to M4 end-of-line keep-out 171, 168 and 200, shorts on M2 to M4 97, 154 and 88. Iteration 4 had started when the work landed. The routed wire after iteration 2 is 1,192,507 um long, against 1,441,785 um estimated at global route.
 
 Cell density on the global-route database is even, so the router's time does not come from a few crowded spots: of 1,605 bins of 5 x 5 um outside the macros, 913 hold 50 to 70% cell area, 58 more than 80% and 4 more than 90% (worst 96%), with a median of 297 signal pins a bin. The hour or more per iteration is then more likely to follow from the design's size than from crowding. Where its violations lie was not read, since the router writes its violation report every fifth iteration and at its end.

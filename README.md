@@ -14,7 +14,7 @@ Not signed off. Run 7 is still the only run with a final database, GDS and a who
 
 The combiner, the decoders and the soft-bit buffer have been reworked at the causes of their size. The combiner's copy-sum ring moves only on insert behind a clock gate per row, with a read window beside it (15,914 to 9,877 cells). Each decoder keeps halved path metrics in 10 bits, compares beside its candidate adders and shifts its row register (about 13,100 to 10,700). The buffer reads its tables through one-hot and-or trees instead of indexed shifters (43,487 to 40,466). The specification now derives each unit's cell budget from its state and ports, and the combiner and decoder changes were reviewed again from the requirements and the changed plan ([doc/design_review.rst](doc/design_review.rst)). Flat synthesis gives 106,975 cells, against 116,232 in run 9 ([runs/cell_counts.txt](runs/cell_counts.txt), run 12). That is still twice the requirements' estimate of about 50,000.
 
-After the tree, the chains are now stitched again by clock leaf, so that a scan input is fed from its own leaf ([runs/leaf_order.rst](runs/leaf_order.rst)). Run 11 took hold repair after the tree from run 9's 7,906 delay cells in 63 minutes to one round of under 4 minutes, and its wire and lockup faults were fixed for run 12. Run 12, the current RTL, reached setup at -4.5 ps and hold at +8.6 ps after the tree with one round of hold repair, and global routing in 12 minutes with no overflow, setup at -0.67 ps (TNS -0.94 ps), hold at +10.0 ps and no slew or capacitance miss on the estimate. Its router was started again from the global-route database on 12 threads, with jemalloc in place of glibc's allocator, which kept the peak at 41.5 GB with no swap. Iterations 0, 1 and 2 took 58, 91 and 96 minutes and left 55,951, 10,834 and 8,586 violations, most of them spacing and end-of-line keep-out on M2 to M4 ([runs/reworked_units.rst](runs/reworked_units.rst)). The router writes no database before it ends, and it was still in its later iterations when this session's work had to land, so no run since run 7 has been routed to the end.
+After the tree, the chains are now stitched again by clock leaf, so that a scan input is fed from its own leaf ([runs/leaf_order.rst](runs/leaf_order.rst)). Run 11 took hold repair after the tree from run 9's 7,906 delay cells in 63 minutes to one round of under 4 minutes, and its wire and lockup faults were fixed for run 12. Run 12, the current RTL, reached setup at -4.5 ps and hold at +8.6 ps after the tree with one round of hold repair, and global routing in 12 minutes with no overflow, setup at -0.67 ps (TNS -0.94 ps), hold at +10.0 ps and no slew or capacitance miss on the estimate. Its router was started again from the global-route database on 12 threads, with jemalloc in place of glibc's allocator, which kept the peak at 41.5 GB with no swap. Iterations 0 to 3 took 58, 91, 96 and 77 minutes and left 55,951, 10,834, 8,586 and 2,486 violations, most of them spacing and end-of-line keep-out on M2 to M4 ([runs/reworked_units.rst](runs/reworked_units.rst)). The router writes no database before it ends, and it was still in its later iterations when this session's work had to land, so no run since run 7 has been routed to the end.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ After the tree, the chains are now stitched again by clock leaf, so that a scan 
 | setup and hold after the clock tree | not negative | setup -4.5 ps (TNS -10 ps), hold +8.6 ps, after one round of hold repair (513 s) | run 12 |
 | global-route overflow | none | 0 on every layer, 33.7% of the capacity used | run 12 |
 | setup and hold at global route | not negative | setup -0.67 ps (TNS -0.94 ps), hold +10.0 ps, no slew or capacitance miss on the placement estimate (run 11: -18.3 ps, and -46.6 ps of hold on 4 lockups) | run 12 |
-| detailed routing | no DRC violation | 55,951, 10,834 and 8,586 after iterations 0, 1 and 2 (58, 91 and 96 minutes on 12 threads, peak 41.5 GB); not ended | run 12's global-route database, commit 1400c67 |
+| detailed routing | no DRC violation | 55,951, 10,834, 8,586 and 2,486 after iterations 0 to 3 (58, 91, 96 and 77 minutes on 12 threads, peak 41.5 GB); not ended | run 12's global-route database, commit 1400c67 |
 | setup and hold on extracted wires | not negative | setup -35.3 ps at SS (158 endpoints), hold -9.6 ps at FF (9 endpoints) | run 7, `signoff run` |
 | gate-level bench on the final netlist | all pass | 0 of 12 (12 of 12 on the synthesized netlist) | run 7, `signoff run` |
 | gate-level bench on the clock-tree netlist | all pass | 24 of 24 (12 runs on each netlist) | run 12, `signoff run --only rtl,equiv,gatesim` on `4_1_cts.odb` |
@@ -47,7 +47,7 @@ After the tree, the chains are now stitched again by clock leaf, so that a scan 
 | setup after the threshold-voltage ECO | not negative | +0.38 ps (from -35.30 ps), hold unchanged at -9.56 ps, in the flow's timing | trial on run 7's final database, `flow/eco_vt.tcl` |
 | signal layers | M1 to M7 | M2 to M7 set for routing estimates | runs 4 to 12 |
 
-Bench figures come from the commit that carries this README unless a row names another. Run 7 is commit 6c5a0ca (its final stage 2009d64 and the commit after it; its whole sign-off run with the configuration of 7cafbed), run 9 commit 1ad9958, run 11 commit 56627e0, and run 12 commit efbe80d to placement and commit 10759e4 from the tree on ([runs/runs.rst](runs/runs.rst)). The decoder count is 3 (nine SRAMs): no decoder count brings the design near 50,000 cells, and the combiner, not the decoders, sets the sustained rate.
+Bench figures come from the commit that carries this README unless a row names another. Run 7 is commit 6c5a0ca (its final stage 2009d64 and the commit after it; its whole sign-off run with the configuration of 7cafbed), run 9 commit 1ad9958, run 11 commit 56627e0, and run 12 commit efbe80d to placement and commit 10759e4 from the tree on, with its second routing attempt from commit 1400c67 ([runs/runs.rst](runs/runs.rst)). The decoder count is 3 (nine SRAMs): no decoder count brings the design near 50,000 cells, and the combiner, not the decoders, sets the sustained rate.
 
 ### RTL freeze
 
@@ -62,8 +62,8 @@ Specification and review table, reference model and case generator, full RTL, se
 Each is listed in [signoff/pending](signoff/pending) or below.
 
 - Run 7's whole `signoff run` fails in size, equiv, rtl, gatesim, power, ir, lvs, routing, drc, electrical, clocks and slack, each with its figure and cause in [signoff/pending](signoff/pending). Size now passes on the flat netlist.
-- Run 12 goes on from its router's third iteration: the router's later iterations, antenna repair, the final stage with the ECO, GDS, views and a whole `signoff run`. Its first three iterations take about four hours on 12 threads, and the router writes nothing until it ends, so the next attempt should cut it after iteration 2 (`DRT_ITERATIONS=2`) to keep a database and continue from that database (`make route-more`). Continuing a cut route was tried only on the platform's small example design, where a route cut after its first iteration with 63 violations ended with none. Its stage databases are in the build folder and not in the repository; `make signoff` rebuilds them from a clean checkout.
-- Detailed routing has not converged on any run. The router's first iteration took about 90 minutes and 42 to 48 GB on runs 7 to 9, and 58 to 64 minutes and 41 to 46 GB on run 12, and left 28,000 to 56,000 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3. On run 12 the count fell to 8,586 after iteration 2, with M3 spacing (1,717), M2 end-of-line keep-out (993) and M4 end-of-line keep-out (826) the most. Each of the first three iterations takes one to one and a half hours at this size. No antenna repair was run on a routed database.
+- Run 12 goes on from its router's fourth iteration: the router's later iterations, antenna repair, the final stage with the ECO, GDS, views and a whole `signoff run`. Its first three iterations take about four hours on 12 threads, and the router writes nothing until it ends, so the next attempt should cut it after iteration 2 (`DRT_ITERATIONS=2`) to keep a database and continue from that database (`make route-more`). Continuing a cut route was tried only on the platform's small example design, where a route cut after its first iteration with 63 violations ended with none. Its stage databases are in the build folder and not in the repository; `make signoff` rebuilds them from a clean checkout.
+- Detailed routing has not converged on any run. The router's first iteration took about 90 minutes and 42 to 48 GB on runs 7 to 9, and 58 to 64 minutes and 41 to 46 GB on run 12, and left 28,000 to 56,000 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3. On run 12 the count fell to 8,586 after iteration 2 and 2,486 after iteration 3, with M3 spacing (550) and end-of-line keep-out on M2 to M4 (171, 168, 200) the most. Each of the first three iterations takes one to one and a half hours at this size. No antenna repair was run on a routed database.
 - The design is about twice its planned size: 106,975 synthesized cells against about 50,000. The derived budgets put the soft-bit buffer at about 33,000 cells (40,466), the RU map at about 12,100 (12,009), each decoder at about 11,560 (about 10,700) and the combiner at about 9,100 (9,877), since 64 queue states, 64 RU map contexts and the soft-bit store are kept in flip-flops. Moving the buffer's per-queue PPDU fields to one copy per radio is not exact, since nothing orders one radio's PPDUs across its content channels. The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes while the requirements' estimate is missed.
 - The combiner sets the sustained rate (2,311 steps per 1,000 cycles at MCS 3, 36% above the requirement). At the real rate, EHT-SIG MCS 15 is its worst case: the `paced` run now offers eight radios of it at their arrival times and the backlog stays at 0, but the combiner's own busy share there has not been measured (the design review's count is about 3,904 of every 4,000 cycles).
 - Hold on the routed wires: run 7 missed by 9.6 ps at FF on 9 endpoints. Run 11 missed by 46.6 ps at global route on four lockup latches that the first leaf order placed far from their launching flops; the order was rewritten, and run 12 met hold at global route.
