@@ -14,7 +14,7 @@ Not signed off. Run 7 is still the only run with a final database, GDS and a who
 
 The combiner, the decoders and the soft-bit buffer have been reworked at the causes of their size. The combiner's copy-sum ring moves only on insert behind a clock gate per row, with a read window beside it (15,914 to 9,877 cells). Each decoder keeps halved path metrics in 10 bits, compares beside its candidate adders and shifts its row register (about 13,100 to 10,700). The buffer reads its tables through one-hot and-or trees instead of indexed shifters (43,487 to 40,466). The specification now derives each unit's cell budget from its state and ports, and the combiner and decoder changes were reviewed again from the requirements and the changed plan ([doc/design_review.rst](doc/design_review.rst)). Flat synthesis gives 106,975 cells, against 116,232 in run 9 ([runs/cell_counts.txt](runs/cell_counts.txt), run 12). That is still twice the requirements' estimate of about 50,000.
 
-After the tree, the chains are now stitched again by clock leaf, so that a scan input is fed from its own leaf ([runs/leaf_order.rst](runs/leaf_order.rst)). Run 11 took hold repair after the tree from run 9's 7,906 delay cells in 63 minutes to one round of under 4 minutes, and its wire and lockup faults were fixed for run 12. Run 12, the current RTL, reached setup at -4.5 ps and hold at +8.6 ps after the tree with one round of hold repair, and global routing in 12 minutes with no overflow, setup at -0.67 ps (TNS -0.94 ps), hold at +10.0 ps and no slew or capacitance miss on the estimate. Its router was started again from the global-route database on 12 threads, with jemalloc in place of glibc's allocator, which kept the peak at 41.5 GB with no swap. Iterations 0 to 3 took 58, 91, 96 and 77 minutes and left 55,951, 10,834, 8,586 and 2,486 violations, most of them spacing and end-of-line keep-out on M2 to M4 ([runs/reworked_units.rst](runs/reworked_units.rst)). The router writes no database before it ends, and it was still in its later iterations when this session's work had to land, so no run since run 7 has been routed to the end.
+After the tree, the chains are now stitched again by clock leaf, so that a scan input is fed from its own leaf ([runs/leaf_order.rst](runs/leaf_order.rst)). Run 11 took hold repair after the tree from run 9's 7,906 delay cells in 63 minutes to one round of under 4 minutes, and its wire and lockup faults were fixed for run 12. Run 12, the current RTL, reached setup at -4.5 ps and hold at +8.6 ps after the tree with one round of hold repair, and global routing in 12 minutes with no overflow, setup at -0.67 ps (TNS -0.94 ps), hold at +10.0 ps and no slew or capacitance miss on the estimate. Its router was started again from the global-route database on 12 threads, with jemalloc in place of glibc's allocator, which kept the peak at 41.5 GB with no swap. Iterations 0 to 3 took 58, 91, 96 and 77 minutes and left 55,951, 10,834, 8,586 and 2,486 violations, most of them spacing and end-of-line keep-out on M2 to M4 ([runs/reworked_units.rst](runs/reworked_units.rst)). The router writes no database before it ends, and it was still in its later iterations when this work landed, so no run since run 7 has been routed to the end.
 
 | target | limit | measured | run |
 |---|---|---|---|
