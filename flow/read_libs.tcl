@@ -6,7 +6,7 @@ if {![info exists lib_corners]} {
 }
 define_corners {*}$lib_corners
 foreach corner $lib_corners {
-    set process [dict get {slow SS fast FF} $corner]
+    set process [dict get {slow SS fast FF typical TT} $corner]
     foreach flavour {L R SL} {
         foreach file [list AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SEQ_%s_220123.lib SIMPLE_%s_211120.lib.gz] {
             set tag "${flavour}VT_${process}_nldm"
