@@ -17,7 +17,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 # the platform sets its own list, so the full list goes on make's command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: clock-eco route-more macro-table check-withdrawn check-withdrawn-self-test kit synth floorplan pdn scan gpl stitch place cts route final gds flow views signoff ci-flow cell-counts check-floorplan test cases cases-check
+.PHONY: read-path-slack clock-eco route-more macro-table check-withdrawn check-withdrawn-self-test kit synth floorplan pdn scan gpl stitch place cts route final gds flow views signoff ci-flow cell-counts check-floorplan test cases cases-check
 
 kit: $(KIT)/.made
 
@@ -86,6 +86,10 @@ JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /l
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl
 	LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+# slack of each edge of the soft-bit buffer's read at SS and FF (READ_PATH_DB=..., READ_PATH_SPEF=...)
+read-path-slack:
+	$(OPENROAD) scripts/read_path_slack.tcl 2>&1 | tee $(LOGS)/read_path_slack.log
 
 # trial stage, not in the flow (runs/clock_slew.rst): buffers on clock nets over the slew target at TT,
 # from CLOCK_ECO_FROM to CLOCK_ECO_TO

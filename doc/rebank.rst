@@ -56,4 +56,29 @@ The plan kept the read at four cycles from the registered row address to the dec
      - not planned
      - 91 (``latency`` run on RTL)
 
-The read path has not yet been timed with a clock tree and routed wires, and the macros have only a typical-corner Liberty view, so any timing figure of this path is an estimate until the routed sign-off run.
+Slack of each edge, from ``make read-path-slack`` (``scripts/read_path_slack.tcl``) on run 12's global-route database (commit 10759e4) with wires estimated from the global route, the func constraints, setup at SS and hold at FF. These are estimates twice over: the wires are not extracted, and the banks have only a typical-corner Liberty view (derated 10% either way in the constraints). The routed sign-off run has not yet timed this path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 24 24
+
+   * - edge
+     - path
+     - setup at SS, ps (estimate)
+     - hold at FF, ps (estimate)
+   * - 1
+     - row address register to the banks' address pins
+     - 403.0
+     - 94.2
+   * - 2
+     - banks' read data to the capture register
+     - 628.3
+     - 77.4
+   * - 3
+     - capture register to the decoders' row registers
+     - 510.0
+     - 10.7
+   * - 4
+     - row registers to the branch-metric registers
+     - 264.4
+     - 29.3
