@@ -42,12 +42,22 @@ foreach net [$block getNets] {
     }
 }
 
+# wires: extracted on a routed database, the global route's where there is one, else placement's estimate
+set guides 0
+foreach net [$block getNets] {
+    if {[llength [$net getGuides]] > 0} {
+        set guides 1
+        break
+    }
+}
 proc parasitics {} {
     if {$::routed} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file build/kit/asap7/rcx_patterns.rules
-    } else {
+    } elseif {$::guides} {
         estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
     }
 }
 
@@ -233,11 +243,13 @@ for {set round 1} {$round <= 4} {incr round} {
             }
         }
     }
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    set_global_routing_layer_adjustment M2 0.45
-    set_global_routing_layer_adjustment M3 0.35
-    set_global_routing_layer_adjustment M4-M7 0.15
-    global_route -congestion_iterations 50
+    if {$guides} {
+        set_routing_layers -signal M2-M7 -clock M4-M7
+        set_global_routing_layer_adjustment M2 0.45
+        set_global_routing_layer_adjustment M3 0.35
+        set_global_routing_layer_adjustment M4-M7 0.15
+        global_route -congestion_iterations 50
+    }
 }
 if {$fixes != 0} {
     error "clock_eco: clock pins still over $target ps at TT after four rounds"

@@ -56,3 +56,66 @@ The 40 buffers add a stage to some branches and not to the others, and timing on
 inputs in ``g_decoder[2]`` and ``u_rumap``). The ECO is therefore not part of the flow. The slew is to be
 read on extracted wires of the routed database first; the lasting fix is in the tree (the branch drivers'
 places and the clock ports' driving cell), in a run that builds the tree again and repairs timing after it.
+
+Tree builder settings, on run 12's placed database
+--------------------------------------------------
+
+Each trial built the tree again with ``flow/cts.tcl`` (run 12's settings plus the one named) outside the
+build folder and read the tree's input pins at TT on the placement estimate, which gave 113 over 60 ps
+on 15 nets for run 12's own tree (107 on 14 nets on its global-route estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - added to the tree builder
+     - pins over 60 ps
+     - nets
+     - worst (ps)
+   * - none (run 12)
+     - 113
+     - 15
+     - 129.4
+   * - ``-sink_clustering_max_diameter 20 -distance_between_buffers 25 -branching_point_buffers_distance 25``
+     - 119
+     - 17
+     - 191.0
+   * - ``set_max_transition 70`` on the design before the builder
+     - 113
+     - 15
+     - 129.4
+   * - ``-sink_clustering_max_diameter 25 -sink_clustering_size 10``
+     - 192
+     - 22
+     - 142.1
+
+None was better: the builder sizes its wire segments for the library's slew limit and does not read the
+constraints' one, and smaller clusters gave more long branches, not fewer.
+
+Buffers after the tree, before repair
+-------------------------------------
+
+The same ECO run on run 12's tree before repair (a copy of ``4_1_cts.odb``, placement estimate, outside
+the build folder), then ``flow/cts_repair.tcl`` on its output, lets setup and hold repair see the new
+stages. Three rounds put in 31 buffers (169 pins over 52 ps, then 3, then none; worst 50.43 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - after repair
+     - run 12
+     - with the 31 buffers
+   * - tree pins over 60 ps at TT (placement estimate)
+     - 113 (before repair)
+     - 0, worst 50.43 ps
+   * - hold misses before repair
+     - 2,198 (worst -104.65 ps)
+     - 2,291 (worst -95.45 ps)
+   * - hold buffers in the one round of repair
+     - 1,828
+     - 1,560
+   * - setup worst slack, SS
+     - -4.53 ps
+     - -6.17 ps
+   * - hold worst slack, FF
+     - +8.60 ps
+     - +9.49 ps
