@@ -119,3 +119,28 @@ stages. Three rounds put in 31 buffers (169 pins over 52 ps, then 3, then none; 
    * - hold worst slack, FF
      - +8.60 ps
      - +9.49 ps
+
+The same trial carried on through ``flow/global_route.tcl`` (3 threads, 1,006 s, 5.2 GB peak):
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - run 12
+     - with the 31 buffers
+   * - overflow
+     - 0 (33.72% used)
+     - 0 (33.73% used)
+   * - setup worst slack, SS
+     - -0.67 ps (TNS -0.94 ps)
+     - +0.02 ps (TNS 0)
+   * - hold worst slack, FF, after repair
+     - +10.0 ps
+     - +10.02 ps (10 misses before repair, worst -9.36 ps)
+   * - tree pins over 60 ps at TT (global-route estimate)
+     - 107 on 14 nets, worst 150.8 ps
+     - 2 on 2 nets, worst 61.7 ps (``clkbuf_leaf_166_core_clk_regs/A``)
+
+The placement estimate reads these nets about 10 ps faster than the global route does, so the stage
+after the tree wants a target near 45 ps rather than 52. The next run from the tree takes the ECO
+between the tree and its repair; the run now routing (run 12) was built without it.

@@ -69,7 +69,7 @@ Each is listed in [signoff/pending](signoff/pending) or below.
 - Hold on the routed wires: run 7 missed by 9.6 ps at FF on 9 endpoints. Run 11 missed by 46.6 ps at global route on four lockup latches that the first leaf order placed far from their launching flops; the order was rewritten, and run 12 met hold at global route.
 - The decision memories' write clocks hang from the nearest net of their own tree, since their write-data registers sit behind another clock gate; in run 12 their write data missed hold by up to 64.8 ps on 316 pins before repair, and one round of hold repair cleared it. A trial that hung them from the root of that tree instead (on run 12's placement, outside the build folder) gave 186 misses of up to 36.4 ps, but setup after the tree of -10.6 ps on the ingress port paths against -4.5 ps, so the routed run keeps run 12's rule.
 - The trace bus's first register stage is not along the north edge, as the specification's floorplan places it. In run 12 the placer put its 512 data flops at y = 2 to 87 um, beside the second stage near the south edge. That leaves the long run on the input ports' nets from the north edge, whose global-route guides lie mostly on M5 (85,205 um) and partly on M7 (38,160 um) and M3 (17,004 um). The stage-to-stage nets are short (about 19 um each). This is why M7 was only 9% used at global route. Timing passes at global route, but the M5 run crosses the macro field that the specification keeps for the decoders and buffer reads. The flow does not yet place the first stage, and no run has tried it (`scripts/trace_layers.tcl` on run 12's global-route database; on the placed database, which has no guides, it stops with an error).
-- Clock slew: 34 clock pins over 60 ps at TT on run 7's routed wires, and on run 12's global-route estimate 107 of 34,665 tree input pins on 14 nets (worst 150.8 ps), where a branch or leaf driver stands 30 to 60 um from a group of its loads and the clock ports take the constraints' BUFx2. Three tree-builder settings made it no better. `flow/clock_eco.tcl` (`make clock-eco`) puts a BUFx12 at each group of slow loads: on the global-route database it cleared the slew but cost 36 ps of setup and 35 ps of hold, and after the tree, before repair, it cleared it (worst 50.4 ps) for 1.6 ps more setup miss after repair (-6.17 against -4.53 ps) ([runs/clock_slew.rst](runs/clock_slew.rst)). It is not in the flow yet, since the run now routing was built without it.
+- Clock slew: 34 clock pins over 60 ps at TT on run 7's routed wires, and on run 12's global-route estimate 107 of 34,665 tree input pins on 14 nets (worst 150.8 ps), where a branch or leaf driver stands 30 to 60 um from a group of its loads and the clock ports take the constraints' BUFx2. Three tree-builder settings made it no better. `flow/clock_eco.tcl` (`make clock-eco`) puts a BUFx12 at each group of slow loads: on the global-route database it cleared the slew but cost 36 ps of setup and 35 ps of hold, and after the tree, before repair, it cleared it (worst 50.4 ps) for 1.6 ps more setup miss after repair (-6.17 against -4.53 ps); carried on to global route, that trial met setup (+0.02 ps) and hold (+10.02 ps) with no overflow and left 2 pins at up to 61.7 ps ([runs/clock_slew.rst](runs/clock_slew.rst)). It is not in the flow yet, since run 12, which is routing, was built without it; the next run from the tree takes it, with a target near 45 ps.
 - The ECO's setup figure is the flow's timing on a trial; sign-off has not read an ECO'd database.
 - The clock gates' enable pins hold many of the worst setup paths before repair (the soft-bit buffer's slot-list gates in runs 11 and 12).
 - EHT 2x996+484-tone MRU codes (256 to 303) are not resolved, since one subfield does not say which three 80 MHz subblocks the MRU spans: a content channel that uses one is reported as a lost common field. The other MRU codes are resolved from a public decoder's table, which gives a draft's layout; the published table was not checked (doc/formats.rst, EHT subfields).
