@@ -97,8 +97,9 @@ clock-eco:
 	$(OPENROAD) flow/clock_eco.tcl 2>&1 | tee $(LOGS)/clock_eco.log
 
 # continues a route that DRT_ITERATIONS cut short, from the database it wrote; the cut route is kept beside it
+# (DRT_FROM=build/flow/drt_iterN.odb: from the snapshot of a run that was stopped)
 route-more:
-	cp $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_cut.odb
+	if [ -n "$(DRT_FROM)" ]; then cp $(DRT_FROM) $(BUILD)/5_2_route_cut.odb; else cp $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_cut.odb; fi
 	DRT_FROM=$(BUILD)/5_2_route_cut.odb LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route_more.log
 
 final: $(BUILD)/6_final.odb
