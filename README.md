@@ -35,7 +35,7 @@ After the tree, the chains are now stitched again by clock leaf, so that a scan 
 | setup and hold after the clock tree | not negative | setup -4.5 ps (TNS -10 ps), hold +8.6 ps, after one round of hold repair (513 s) | run 12 |
 | global-route overflow | none | 0 on every layer, 33.7% of the capacity used | run 12 |
 | setup and hold at global route | not negative | setup -0.67 ps (TNS -0.94 ps), hold +10.0 ps, no slew or capacitance miss on the placement estimate (run 11: -18.3 ps, and -46.6 ps of hold on 4 lockups) | run 12 |
-| detailed routing | no DRC violation | 55,951, 10,834, 8,586 and 2,486 after iterations 0 to 3 (58, 91, 96 and 77 minutes on 12 threads, peak 41.5 GB); not ended | run 12's global-route database, commit 1400c67 |
+| detailed routing | no DRC violation | 55,951, 10,834, 8,586 and 2,486 after iterations 0 to 3 (54, 106, 93 and 70 minutes on 12 threads, peak 41.4 GB), database kept after iteration 3; not ended | run 12's global-route database, commit 1400c67's router script |
 | setup and hold on extracted wires | not negative | setup -35.3 ps at SS (158 endpoints), hold -9.6 ps at FF (9 endpoints) | run 7, `signoff run` |
 | gate-level bench on the final netlist | all pass | 0 of 12 (12 of 12 on the synthesized netlist) | run 7, `signoff run` |
 | gate-level bench on the clock-tree netlist | all pass | 24 of 24 (12 runs on each netlist) | run 12, `signoff run --only rtl,equiv,gatesim` on `4_1_cts.odb` |
@@ -62,7 +62,7 @@ Specification and review table, reference model and case generator, full RTL, se
 Each is listed in [signoff/pending](signoff/pending) or below.
 
 - Run 7's whole `signoff run` fails in size, equiv, rtl, gatesim, power, ir, lvs, routing, drc, electrical, clocks and slack, each with its figure and cause in [signoff/pending](signoff/pending). Size now passes on the flat netlist.
-- Run 12 goes on from its router's fourth iteration: the router's later iterations, antenna repair, the final stage with the ECO, GDS, views and a whole `signoff run`. Its first three iterations take about four hours on 12 threads, and the router writes nothing until it ends, so the next attempt should cut it after iteration 2 (`DRT_ITERATIONS=2`) to keep a database and continue from that database (`make route-more`). Continuing a cut route was tried only on the platform's small example design, where a route cut after its first iteration with 63 violations ended with none. Its stage databases are in the build folder and not in the repository; `make signoff` rebuilds them from a clean checkout.
+- Run 12's route goes on from its database after iteration 3: a third attempt (commit 1400c67's router script, 12 threads) ran iterations 0 to 3 again in 54, 106, 93 and 70 minutes, with the same counts as before (55,951, 10,834, 8,586 and 2,486 violations, peak 41.4 GB), and wrote `build/flow/5_2_route_drt.odb`; the stage then stopped with a Tcl error, since its script was edited while it ran (the snapshot change of commit 26d6246), so `5_2_route.odb` was not written. `DRT_FROM=build/flow/5_2_route_drt.odb make route-more` goes on from it, then antenna repair, the final stage with the ECO, GDS, views and a whole `signoff run`. The router now also writes a database after every iteration. Its stage databases are in the build folder and not in the repository; `make signoff` rebuilds them from a clean checkout.
 - Detailed routing has not converged on any run. The router's first iteration took about 90 minutes and 42 to 48 GB on runs 7 to 9, and 58 to 64 minutes and 41 to 46 GB on run 12, and left 28,000 to 56,000 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3. On run 12 the count fell to 8,586 after iteration 2 and 2,486 after iteration 3, with M3 spacing (550) and end-of-line keep-out on M2 to M4 (171, 168, 200) the most. Each of the first three iterations takes one to one and a half hours at this size. No antenna repair was run on a routed database.
 - The design is about twice its planned size: 106,975 synthesized cells against about 50,000. The derived budgets put the soft-bit buffer at about 33,000 cells (40,466), the RU map at about 12,100 (12,009), each decoder at about 11,560 (about 10,700) and the combiner at about 9,100 (9,877), since 64 queue states, 64 RU map contexts and the soft-bit store are kept in flip-flops. Moving the buffer's per-queue PPDU fields to one copy per radio is not exact, since nothing orders one radio's PPDUs across its content channels. The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes while the requirements' estimate is missed.
 - The combiner sets the sustained rate (2,311 steps per 1,000 cycles at MCS 3, 36% above the requirement). At the real rate, EHT-SIG MCS 15 is its worst case: the `paced` run now offers eight radios of it at their arrival times and the backlog stays at 0, but the combiner's own busy share there has not been measured (the design review's count is about 3,904 of every 4,000 cycles).
