@@ -7,3 +7,8 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # both are static in func and timed at 10 ns in shift, so their setup paths are left to the shift mode
 set_false_path -setup -from [get_ports {scan_en scan_mode}]
+
+# hold margin on the scan inputs: their budget is taken from the mean clock arrival, which the routed tree
+# moves, and in run 12 sign-off read -12.1 ps of hold from scan_in[21] to its first flop where the flow's
+# global route read +10 ps; the flow asks 25 ps more of them (the shift clock is 100 MHz, so setup is not at stake)
+set_input_delay {*}$core_outside -min -25 [get_ports {scan_in[*]}]
