@@ -121,3 +121,88 @@ proc eco_vt {side rounds} {
     }
     return $swapped
 }
+
+# slew on the routed wires: the driver of each net with a pin over its slew limit goes one step faster
+# (R to L, L to SL; flops too, whose flavors share the outline and pins). A swap is kept only if the worst
+# slew on that net falls and no setup or hold slack through the driver falls below the margins.
+proc eco_net_worst_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+proc eco_slew_violators {} {
+    set file [file join [pwd] build/flow/reports/eco_slew_scan.rpt]
+    file mkdir [file dirname $file]
+    report_check_types -max_slew -violators > $file
+    set pins {}
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    close $in
+    return $pins
+}
+
+proc eco_slew {rounds} {
+    set swapped 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set before [sta::max_slew_violation_count]
+        if {$before == 0} {
+            break
+        }
+        # each violating pin's net and its driving instance, read before the first swap
+        set drivers {}
+        foreach name [eco_slew_violators] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set inst [get_cells -of_objects $driver]
+                dict set drivers [get_full_name $inst] [get_full_name $net]
+            }
+        }
+        set count 0
+        dict for {inst_name net_name} $drivers {
+            set inst [get_cells $inst_name]
+            set net [get_nets $net_name]
+            set master [get_property $inst ref_name]
+            set twin [eco_twin $master 1]
+            if {$twin eq "" || [regexp {^ICG} $master]} {
+                continue
+            }
+            set slew_before [eco_net_worst_slew $net]
+            set setup_before [eco_inst_slack $inst max]
+            set hold_before [eco_inst_slack $inst min]
+            replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+            set slew_after [eco_net_worst_slew $net]
+            set setup_after [eco_inst_slack $inst max]
+            set hold_after [eco_inst_slack $inst min]
+            if {$slew_after < $slew_before
+                && ($setup_after >= $::eco_setup_margin || $setup_after >= $setup_before)
+                && ($hold_after >= $::eco_hold_margin || $hold_after >= $hold_before)} {
+                incr count
+            } else {
+                replace_cell $inst [lindex [get_lib_cells */$master] 0]
+            }
+        }
+        incr swapped $count
+        puts "eco_slew round $round: $before pins over the slew limit on [dict size $drivers] nets, $count drivers swapped, [sta::max_slew_violation_count] pins over after"
+        if {$count == 0} {
+            break
+        }
+    }
+    return $swapped
+}

@@ -32,6 +32,9 @@ source flow/eco_vt.tcl
 report_worst_slack -max
 report_worst_slack -min
 eco_vt max 3
+# slew misses that the global-route estimate passed (run 12: 114 pins at SS on 13 nets, worst 0.398 ns; on its
+# final database this took them to 86 on 5 nets, worst 0.385 ns, with setup and hold as they were)
+eco_slew 3
 eco_vt min 2
 
 write_db build/flow/6_final.odb

@@ -10,7 +10,9 @@ Run 12's route was cut after the router's fourth iteration (2,486 violations, ``
        Completing 20% with 0 violations.
    [ERROR DRT-1231] Pin u_softbuf.dispatch.tail.g_entry\[23\].value\[1\]$_DFF_P_/D does not have access point
 
-Every signal pin of that database holds a preferred access point (445,215 of 445,215, read with the database API), so the cause lies in how the router rebuilds pin access on a routed database and was not found. The continuation that passed on the platform's small example design does not carry over. A route from the start takes more than five hours for its first four iterations, which leaves no time for the final stage and sign-off in the same session. The cut route was therefore taken as it stands: ``make route-cut`` (``flow/route_cut.tcl``) checks antennas (none) and writes ``5_2_route.odb`` with no more router iterations, and every figure below rests on a route that has not converged.
+Every signal pin of that database holds a preferred access point (445,215 of 445,215, read with the database API), so the cause lies in how the router rebuilds pin access on a routed database and was not found. The continuation that passed on the platform's small example design does not carry over. A route from the start takes more than five hours for its first four iterations, which leaves no time for the final stage and sign-off in the same session. The continuation's log, read again, shows what the router does with a routed database: it reads the global-route guides again (1,399,985), runs track assignment on them and starts again at its iteration 0, with the database's wires as the nets' initial routing. A snapshot therefore saves none of the iterations that made it. In OpenROAD's detailed router, DRT-1231 is raised when a routing window holds a pin that an existing wire touches while none of that pin's access points lies inside the window. The sign-off tool's help on closing (asap7, at 20,000 cells and more) names the same stop on an ECO's route and a cure: destroy the wires of the named nets and route again. That was not tried here, since each attempt takes 15 minutes and 41 GB before the stop, and the restarted iteration 0 was no faster than a first one: it reached 20% after 10 minutes, where run 12's route from the global route reached it after 3.
+
+The cut route was therefore taken as it stands: ``make route-cut`` (``flow/route_cut.tcl``) checks antennas (none) and writes ``5_2_route.odb`` with no more router iterations, and every figure below rests on a route that has not converged.
 
 Final stage
 -----------
