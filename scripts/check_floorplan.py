@@ -282,6 +282,21 @@ def self_test(path, floorplan_path, folder):
         plain.setPlacementStatus("PLACED")
         return f"{plain.getName()} added as a flop without scan"
 
+    def wire_on_m8(block):
+        tech = block.getTech()
+        layer = tech.findLayer("M8")
+        net = next(net for net in block.getNets() if net.getSigType() == "SIGNAL" and net.getWire() is None and net.getITermCount() > 1)
+        wire = odb.dbWire.create(net)
+        encoder = odb.dbWireEncoder()
+        encoder.begin(wire)
+        encoder.newPath(layer, "ROUTED")
+        die = block.getDieArea()
+        encoder.addPoint(die.xMin() + 1000, die.yMax() // 2)
+        encoder.addPoint(die.xMin() + 5000, die.yMax() // 2)
+        encoder.end()
+        return f"signal net {net.getName()} given a wire on M8"
+
+    mutated("wire_on_m8", wire_on_m8, lambda miss: "routed above" in miss)
     mutated("macro_r180", rotate_macro, lambda miss: "orientation R180" in miss)
     mutated("pin_east", move_pin, lambda miss: miss.startswith("pin ing_tvalid"))
     mutated("cell_in_halo", cell_in_halo, lambda miss: miss.startswith("halo:"))
@@ -305,7 +320,7 @@ def main():
 
     if args.self_test:
         failures = self_test(args.database, floorplan, os.path.join("build", "flow", "check_floorplan_self_test"))
-        print(f"self-test: {4 - failures} caught, {failures} missed")
+        print(f"self-test: {5 - failures} caught, {failures} missed")
         sys.exit(1 if failures else 0)
 
     misses, summary = check(args.database, floorplan)
