@@ -22,7 +22,10 @@ SCAN_ENABLE = "scan_en"
 FLOP = re.compile(r"^(DFF|SDF)")
 SCAN_FLOP = re.compile(r"^SDFHx[123]_ASAP7_75t_(L|R|SL)$")
 LATCH = re.compile(r"^(DLL|DHL)")
-LOCKUP = "DLLx1_ASAP7_75t_L"
+# a lockup latch is transparent while its clock is low, so that it holds the launching flop's data over the
+# clock's high phase: a DLL latch of any drive and threshold flavor (repair may resize the DLLx1 LVT that
+# stitching inserts); drive and flavor change only its timing, which sign-off times
+LOCKUP = re.compile(r"^DLLx[0-9]+_ASAP7_75t_(L|R|SL)$")
 CLOCK_GATE = re.compile(r"^ICGx")
 CLOCK_REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
@@ -281,8 +284,8 @@ def trace(block, repeaters):
             owner[item.getId()] = k
             master = item.getMaster().getName()
             if kind == "lockup":
-                if master != LOCKUP:
-                    misses.append(f"chain {k}: lockup latch {name} is {master}, not {LOCKUP}")
+                if not LOCKUP.match(master):
+                    misses.append(f"chain {k}: lockup latch {name} is {master}, not a DLL latch (transparent while the clock is low)")
                 if previous is None:
                     misses.append(f"chain {k}: lockup latch {name} follows scan_in[{k}]")
                 elif lockup is not None:
@@ -481,6 +484,20 @@ def self_test(path, repeaters, folder):
         print("self-test remove_lockup: the database holds no lockup latch, so this case is not run")
         return None
 
+    def high_latch(block):
+        for chain in chains:
+            for name, lockup in chain.links:
+                if lockup is not None:
+                    latch = find(block, lockup)
+                    flavor = latch.getMaster().getName().rsplit("_", 1)[1]
+                    master = block.getDataBase().findMaster(f"DHLx1_ASAP7_75t_{flavor}")
+                    if master is None:
+                        raise RuntimeError(f"no DHLx1 of flavor {flavor}")
+                    latch.swapMaster(master)
+                    return f"lockup latch {clean(lockup)} (chain {chain.index}) swapped for {master.getName()}"
+        print("self-test high_latch: the database holds no lockup latch, so this case is not run")
+        return None
+
     def change_domain(block):
         flop = find(block, names(a)[1])
         reconnect(flop, "CLK", port_net(block, "cap_clk"))
@@ -540,6 +557,7 @@ def self_test(path, repeaters, folder):
     mutated("swap_si", swap_si, r"reaches scan_out|joins chain")
     mutated("leave_out", leave_out, re.escape(clean(names(a)[1])) + r" .*is in no chain")
     mutated("remove_lockup", remove_lockup, r"without a lockup latch")
+    mutated("high_latch", high_latch, r"not a DLL latch")
     mutated("change_domain", change_domain, r"without a lockup latch")
     mutated("end_on_sync", end_on_sync, r"ends on synchronizer first stage")
     mutated("move_north", move_north, r"first flop .* from the south edge")
