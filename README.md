@@ -34,7 +34,7 @@ After the tree, the chains are now stitched again by clock leaf, so that a scan 
 | SLVT share | at most 28% of cells | 4.5% after placement | run 12, `make cell-counts` |
 | scan chains | 32, balanced within 10% | 32 of 836 or 837 flops (0.1%), 250 lockup latches, both ends within 20 um of the south edge | run 12's tree, `scripts/scan_chains.py` |
 | scan shift through every chain | all 32 | 32 of 32 on run 12's final netlist | run 12, `scripts/scan_shift.py` |
-| own checks on the final database | no miss | floorplan 0, SLVT 4.33%, macro clocks 12 of 12; the chain check misses 3 lockup latches that repair resized to DLLx2 RVT | run 12, `scripts/check_floorplan.py`, `check_slvt.py`, `check_macro_clocks.py`, `scan_chains.py` |
+| own checks on the final database | no miss | floorplan 0, SLVT 4.33%, macro clocks 12 of 12, chains 0 (3 lockup latches that repair resized to DLLx2 RVT pass the chain check's rule of commit c4da837, which takes any DLL latch) | run 12, `scripts/check_floorplan.py`, `check_slvt.py`, `check_macro_clocks.py`, `scan_chains.py` |
 | no unknown control output after reset | none | none | `scripts/xcheck.py` on RTL, commit ae27414 (CI) |
 | setup and hold after the clock tree | not negative | setup -4.5 ps (TNS -10 ps), hold +8.6 ps, after one round of hold repair (513 s) | run 12 |
 | global-route overflow | none | 0 on every layer, 33.7% of the capacity used | run 12 |
@@ -67,7 +67,7 @@ Specification and review table, reference model and case generator, full RTL, se
 Each is listed in [signoff/pending](signoff/pending) or below.
 
 - Run 12's whole `signoff run` fails or stays open in routing, drc, lvs, slack, electrical, clocks, ir and crossings, each with its figure and cause in [signoff/pending](signoff/pending) and [runs/run12_signoff.rst](runs/run12_signoff.rst).
-- Run 12's route was cut after the router's fourth iteration. A continuation from its database (`DRT_FROM=build/flow/5_2_route_drt.odb make route-more`) stopped 15 minutes into its first iteration with DRT-1231 (no access point on the D pin of `u_softbuf.dispatch.tail.g_entry[23].value[1]`), although every signal pin of that database holds a preferred access point. The continuation that passed on the platform's small example design does not carry over, and its cause was not found. A route therefore has to run from the global route to the end in one go, more than five hours at this size. `make route-cut` takes a cut route on to the final stage as it stands.
+- Run 12's route was cut after the router's fourth iteration. A continuation from its database (`DRT_FROM=build/flow/5_2_route_drt.odb make route-more`) stopped 15 minutes into its first iteration with DRT-1231 (no access point on the D pin of `u_softbuf.dispatch.tail.g_entry[23].value[1]`), although every signal pin of that database holds a preferred access point. The router, given a routed database, reads the global-route guides again, runs track assignment and starts again at iteration 0 with the database's wires as initial routing, so a snapshot saves none of the iterations before it, and the stop comes from a pin that an existing wire touches outside its access points ([runs/run12_signoff.rst](runs/run12_signoff.rst)). A route therefore has to run from the global route to the end in one go, more than five hours at this size. `make route-cut` takes a cut route on to the final stage as it stands.
 - Detailed routing has not converged on any run. The router's first iteration took about 90 minutes and 42 to 48 GB on runs 7 to 9, and 58 to 64 minutes and 41 to 46 GB on run 12, and left 28,000 to 56,000 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3. On run 12 the count fell to 8,586 after iteration 2 and 2,486 after iteration 3, with M3 spacing (550) and end-of-line keep-out on M2 to M4 (171, 168, 200) the most. Each of the first three iterations takes one to one and a half hours at this size. No antenna repair was run on a routed database.
 - The design is about twice its planned size: 106,975 synthesized cells against about 50,000. The derived budgets put the soft-bit buffer at about 33,000 cells (40,466), the RU map at about 12,100 (12,009), each decoder at about 11,560 (about 10,700) and the combiner at about 9,100 (9,877), since 64 queue states, 64 RU map contexts and the soft-bit store are kept in flip-flops. Moving the buffer's per-queue PPDU fields to one copy per radio is not exact, since nothing orders one radio's PPDUs across its content channels. The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes while the requirements' estimate is missed.
 - The combiner sets the sustained rate (2,311 steps per 1,000 cycles at MCS 3, 36% above the requirement). At the real rate, EHT-SIG MCS 15 is its worst case: the `paced` run now offers eight radios of it at their arrival times and the backlog stays at 0, but the combiner's own busy share there has not been measured (the design review's count is about 3,904 of every 4,000 cycles).
@@ -81,10 +81,9 @@ Each is listed in [signoff/pending](signoff/pending) or below.
 - Run 12's GDS misses 29 wires of its database. In the two places read, the router ends a wire with a 3 nm segment of zero extension after a via, which the stream-out leaves out. The other 27 were not read.
 - The clock gates' enable pins hold many of the worst setup paths before repair (the soft-bit buffer's slot-list gates in runs 11 and 12).
 - EHT 2x996+484-tone MRU codes (256 to 303) are not resolved, since one subfield does not say which three 80 MHz subblocks the MRU spans: a content channel that uses one is reported as a lost common field. The other MRU codes are resolved from a public decoder's table, which gives a draft's layout; the published table was not checked (doc/formats.rst, EHT subfields).
-- Three mutants survive over all modules and two in control (27 of 30 and 18 of 20 caught, `make test` on commits ae27414 and ba1f1b5). `request_select[2]` stuck at 0 in the buffer's count logic, which came with the buffer rework, is now caught by the `latency` run, with cases on every content channel of two radios. The survivors change nothing that a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), `chosen_valid` stuck at 1 ahead of `pick_select` (read only with `pick_valid`), and two in the block-length logic of common blocks (`refresh_length` and `after_padding`, which no input reaches). Sign-off proved equivalent the case match of code 35 stuck at 1 in the MRU table (`sigx_rumap_mru`). In the RTL that match would resolve codes 36 to 55 as code 35, and `formats` uses all of them, so the verdict does not follow from the RTL; the proof itself was not examined.
+- Three mutants survive over all modules and two in control (27 of 30 and 18 of 20 caught, `make test` on commits ae27414 and ba1f1b5). `request_select[2]` stuck at 0 in the buffer's count logic, which came with the buffer rework, is now caught by the `latency` run, with cases on every content channel of two radios. The survivors change nothing that a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), `chosen_valid` stuck at 1 ahead of `pick_select` (read only with `pick_valid`), and two in the block-length logic of common blocks (`refresh_length` and `after_padding`, which no input reaches). Sign-off proved equivalent the case match of code 35 stuck at 1 in the MRU table (`sigx_rumap_mru`). Applied by hand to a copy of the RTL (code 35's item made to match every code that reaches it, so that the codes after it take its RUs), that mutant fails the `formats` run with 132 errors in `ru_size` and `ru_index` while the other runs pass, so the bench catches it and the verdict does not follow from the RTL. The proof itself was not examined.
 - The bench runs take about 28 s together on a quiet machine (best of two, one at a time), against 31 s for commit b58a7bb measured the same way. The MCS 15, soft-bit extreme and latency segments added about 5 s, and sign-off counted 41.7 s in the CI run of commit ae27414 and 38.6 s in that of commit ba1f1b5, each with the router on the other cores, against the 40 s that keeps gatesim and mutants quick. `cap_clk` runs only in `workload`, `reset_core`, `reset_fabric` and `registers`, so the other runs no longer check the trace bus.
 - An HE 20 MHz PPDU at MCS 0 with one user over two symbols, with a pause of 40 to 41 or 45 to 47 cycles between them, gives a first record 92 to 94 cycles after the last beat, where the latency table gives 91. The user count then comes back to the soft-bit buffer while the last symbol arrives. The interface states this as a rule (Latency) with up to 3 cycles more, and the `latency` run checks it. Whether the buffer should instead keep the table in this case is open.
-- The chain check (`scripts/scan_chains.py`) misses 3 of run 12's 250 lockup latches, which repair resized from DLLx1 LVT to DLLx2 RVT. The floorplan check's routed-layer rule has no self-test case.
 - The combiner's lanes above `cb_count` are forced by `make lanes`, a check of its own outside the bench, since the bench may not reach inside the design.
 
 ## Layout of the repository
