@@ -124,5 +124,14 @@ Every run of the flow that decided something, newest last. Slack is setup slack 
      - 0
      - 55,951 after the first iteration (64 minutes, 45.9 GB); second iteration stopped at 20%. Routed again on 12 threads (1400c67): 10,834 after iteration 1, 8,586 after iteration 2, 2,486 after iteration 3; its continuation stopped with DRT-1231, so the cut route went on to the final stage: setup +0.12 ps and hold -12.1 ps in sign-off
      - 28,343 um2 after the tree (61%), die 155.52 x 311.04 um
+   * - 13
+     - efbe80d to the floorplan (run 12's netlist), 7f75c30 from the power grid to the route, 6623363 for the final stage
+     - final database, GDS, views and a whole sign-off run, on the route cut after the router's iteration 0
+     - -1.42 at global route after repair (-70.8 before); -6.16 after the tree; +1.33 at placement; +0.8 in sign-off
+     - -0.0014 at global route
+     - +10.0 ps at global route; +9.5 ps after the tree, with one round of hold repair; +0.3 ps at FF in sign-off
+     - 0
+     - 55,382 after iteration 0 (61 minutes on 12 threads, 41.1 GB), cut there; sign-off: 2,173 shorts, 23 of 25 deck items failing
+     - 28,346 um2 after the tree (61%), die 155.52 x 311.04 um
 
-Slack of run 3 is after the clock tree, with propagated clocks and estimated wires; of runs 4 and 10, after placement with ideal clocks; of runs 5 to 9, at global route with propagated clocks and global-route wires. Records: :doc:`trial_placement` (run 1), :doc:`buffer_rework` (run 2), :doc:`first_pass` (run 3), :doc:`placement_fixes` (run 4), :doc:`full_rebuild` (run 5), :doc:`first_route` (run 6), :doc:`first_signoff` (run 7), :doc:`macro_clock_rebuild` (run 7's whole sign-off and run 8), :doc:`flat_synthesis` (runs 9 and 10), :doc:`leaf_order` (run 11), :doc:`reworked_units` and :doc:`run12_signoff` (run 12).
+Slack of run 3 is after the clock tree, with propagated clocks and estimated wires; of runs 4 and 10, after placement with ideal clocks; of runs 5 to 9, at global route with propagated clocks and global-route wires. Records: :doc:`trial_placement` (run 1), :doc:`buffer_rework` (run 2), :doc:`first_pass` (run 3), :doc:`placement_fixes` (run 4), :doc:`full_rebuild` (run 5), :doc:`first_route` (run 6), :doc:`first_signoff` (run 7), :doc:`macro_clock_rebuild` (run 7's whole sign-off and run 8), :doc:`flat_synthesis` (runs 9 and 10), :doc:`leaf_order` (run 11), :doc:`reworked_units` and :doc:`run12_signoff` (run 12), :doc:`run13_signoff` (run 13).

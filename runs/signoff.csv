@@ -1,16 +1,16 @@
 name,figure,value
 sigx,bench_soft_read_latency_cycles,4
 sigx,bench_sustained_bits_per_kcycle,2313
-sigx,cell_area_um2,20332.4
+sigx,cell_area_um2,20350.7
 sigx,core_area_um2,46376.1
 sigx,die_area_um2,48372.9
 sigx,excepted_endpoints,1292
 sigx,exceptions,26
-sigx,hold_slack_ns,-0.012134
+sigx,hold_slack_ns,0.000279
 sigx,max_delays_ns,11
 sigx,period_ns,1
-sigx,power_mw,107.396
-sigx,setup_slack_ns,0.000116
+sigx,power_mw,107.511
+sigx,setup_slack_ns,0.000763
 sigx,synth_cells,106975
 sigx,timed_endpoints,112500
-sigx,wire_length_um,1.19326e+06
+sigx,wire_length_um,1.19665e+06
