@@ -5,8 +5,10 @@ source build/kit/asap7/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # electrical repair
+# repeaters at most 100 um apart: the kit's wire estimate reads a long net's slew at about half of what the
+# extraction gives, and run 13's repeaters 145 um apart ended at 0.396 ns on extracted wires (runs/run13_signoff.rst)
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 100
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

@@ -12,7 +12,7 @@ The specification is in [doc/](doc/specification.rst), with the port-level inter
 
 Not signed off. Run 13, the current RTL and the flow of this commit, has a final database, GDS, views and a whole `signoff run --record` (figures in [runs/signoff.csv](runs/signoff.csv) and [runs/run13_signoff.rst](runs/run13_signoff.rst)), on a route cut after the router's iteration 0 with 55,382 violations, so that the final stage and sign-off fit in one session. Setup and hold, clock slew, static IR drop and the crossings now pass in sign-off, besides bench, coverage, mutants, gatesim, equiv, rtl, power, size, placement, macros, grid, parasitics, corners, sdc and exceptions, and their pending rows are removed. Open are routing, drc and lvs (the cut route: 2,173 shorts), electrical (3 pins over the slew limit at SS on one kind of net) and the size against the requirements' estimate, each in [signoff/pending](signoff/pending).
 
-Run 13 took run 12's synthesized netlist and floorplan (commit efbe80d) through the flow of commit 7f75c30 from the power grid to the route and the final stage of commit 6623363. Against run 12 it adds the clock ECO after the tree (52 ps target), each synchronizer's first stage stitched right before its second stage, repair at global route with slew and capacitance margins, the M8 and M9 mesh at 10.8 um with a grid halo that lets the M5 straps reach the rail under each macro, 25 ps more hold asked of the scan inputs in the flow's constraints, and a final-stage swap of the drivers of nets over the slew limit. The flow of this commit is run 13's. Run 12's figures come from commit ce7428a's flow on a route cut after four iterations ([runs/run12_signoff.rst](runs/run12_signoff.rst)).
+Run 13 took run 12's synthesized netlist and floorplan (commit efbe80d) through the flow of commit 7f75c30 from the power grid to the route and the final stage of commit 6623363. Against run 12 it adds the clock ECO after the tree (52 ps target), each synchronizer's first stage stitched right before its second stage, repair at global route with slew and capacitance margins, the M8 and M9 mesh at 10.8 um with a grid halo that lets the M5 straps reach the rail under each macro, 25 ps more hold asked of the scan inputs in the flow's constraints, and a final-stage swap of the drivers of nets over the slew limit. The flow of this commit is run 13's, except that placement repair now keeps repeaters at most 100 um apart, judged only at placement (+1.33 ps after repair, as in run 13, with 983 more repeaters) and not yet routed. Run 12's figures come from commit ce7428a's flow on a route cut after four iterations ([runs/run12_signoff.rst](runs/run12_signoff.rst)).
 
 The combiner, the decoders and the soft-bit buffer have been reworked at the causes of their size. The combiner's copy-sum ring moves only on insert behind a clock gate per row, with a read window beside it (15,914 to 9,877 cells). Each decoder keeps halved path metrics in 10 bits, compares beside its candidate adders and shifts its row register (about 13,100 to 10,700). The buffer reads its tables through one-hot and-or trees instead of indexed shifters (43,487 to 40,466). The specification now derives each unit's cell budget from its state and ports, and the combiner and decoder changes were reviewed again from the requirements and the changed plan ([doc/design_review.rst](doc/design_review.rst)). Flat synthesis gives 106,975 cells, against 116,232 in run 9 ([runs/cell_counts.txt](runs/cell_counts.txt), run 12). That is still twice the requirements' estimate of about 50,000.
 
@@ -75,7 +75,7 @@ Each is listed in [signoff/pending](signoff/pending) or below.
 - The decision memories' write clocks hang from the nearest net of their own tree, since their write-data registers sit behind another clock gate; in run 12 their write data missed hold by up to 64.8 ps on 316 pins before repair, and one round of hold repair cleared it. A trial that hung them from the root of that tree instead (on run 12's placement, outside the build folder) gave 186 misses of up to 36.4 ps, but setup after the tree of -10.6 ps on the ingress port paths against -4.5 ps, so the routed run keeps run 12's rule.
 - The trace bus's first register stage is not along the north edge, as the specification's floorplan places it. In run 12 the placer put its 512 data flops at y = 2 to 87 um, beside the second stage near the south edge. That leaves the long run on the input ports' nets from the north edge, whose global-route guides lie mostly on M5 (85,205 um) and partly on M7 (38,160 um) and M3 (17,004 um). The stage-to-stage nets are short (about 19 um each). This is why M7 was only 9% used at global route. Timing passes at global route, but the M5 run crosses the macro field that the specification keeps for the decoders and buffer reads. `flow/trace_place.tcl` (`TRACE_PLACE=1`) places both stages under their pins along the edges before global placement. In trials on run 12's netlist the stage-to-stage path kept 770.7 ps of slack at placement, but the `core_clk` tree over the moved placement missed hold at the ingress ports by 23 to 42 ps after repair (24.2 ps at global route), so the flow leaves it off ([runs/trace_placement.rst](runs/trace_placement.rst)). The layers of the input nets come from `scripts/trace_layers.tcl` on run 12's global-route database.
 - Clock slew passes in run 13 with the clock ECO after the tree (`flow/clock_eco.tcl`, 31 BUFx12 at groups of tree loads over 52 ps at TT), where run 12, built without it, had 10 of 27,004 clock pins over 60 ps (worst 72.5 ps) and run 7 had 34 ([runs/clock_slew.rst](runs/clock_slew.rst)).
-- Slew on the routed wires: 3 pins over 0.32 ns at SS and 2 at FF in run 13 (114 and 85 in run 12), all at the end of a 154 um net between two BUFx3 repeaters on an input port's path down the east edge, which the placement stage's repair spaced 145 um apart and the global-route estimate passed. The final stage's swap of their drivers to SLVT gains only 2 ps. A maximum repeater spacing in repair is the fix at the cause and needs a new placement.
+- Slew on the routed wires: 3 pins over 0.32 ns at SS and 2 at FF in run 13 (114 and 85 in run 12), all at the end of a 154 um net between two BUFx3 repeaters on an input port's path down the east edge, which the placement stage's repair spaced 145 um apart and the global-route estimate passed. The final stage's swap of their drivers to SLVT gains only 2 ps. The flow's wire estimate reads these nets' slew at about half of the extracted figure, and placement repair now keeps repeaters at most 100 um apart, which has not been routed yet.
 - Static IR drop passes in run 13: 2.17% on VDD and 1.94% on VSS (estimates, typical-only SRAM views), with M8 and M9 at 10.8 um (14 pin shapes a rail) and a via to the VSS rail under each macro, where run 12's grid gave 3.67% and 3.71% ([runs/ir_drop.rst](runs/ir_drop.rst)).
 - The crossings pass in run 13, with each synchronizer's first stage stitched right before its second stage (`flow/scan_order.tcl`, 3 pairs). In run 12 the request synchronizer's first stage fed a scan lockup latch besides its second stage.
 - Run 13's GDS misses 59 wires of its database (29 in run 12). In the two places read in run 12, the router ends a wire with a 3 nm segment of zero extension after a via, which the stream-out leaves out. The others were not read.
