@@ -112,7 +112,7 @@ The IR figures rest on the typical-only SRAM views and are estimates. The other 
 Slew misses left
 ----------------
 
-The three pins are the inputs of BUFx3 repeaters at y = 113 to 116 um on the east edge, each driven over 154 um of wire by another BUFx3 at y = 258 um, which in turn takes an input port's buffer at the north edge (``input27700``, ``input27696`` and one more). The placement stage's repair put those two repeaters 145 um apart, and the global-route estimate passed the net with the 20% margin. On extracted wires its slew is 0.396 ns at SS and 0.362 ns at FF. Read again on the final database with the placement estimate (the kit's average signal RC) in place of the extracted parasitics, the same three pins give 0.178 to 0.182 ns against 0.335 to 0.396 ns, so the flow's estimate reads the slew of a long net at about half of what the extraction rules give. The final stage swapped the driving repeaters to SLVT, which took the worst from 0.398 to 0.396 ns. A shorter repeater spacing is the fix at its cause, and needs a new placement. With ``repair_design -max_wire_length 100`` in the placement stage (commit after 5b97711), a trial on run 13's stitched database inserted 983 repeaters on 970 nets and ended at the same setup slack after repair as run 13 (+1.33 ps, worst -45.1 ps after electrical repair against -42.0 ps), with 26,578 um2 of cells against 26,416 um2. It has not been routed, so its effect on the extracted slew is not measured.
+The three pins are the inputs of BUFx3 repeaters at y = 113 to 116 um on the east edge, each driven over 154 um of wire by another BUFx3 at y = 258 um, which in turn takes an input port's buffer at the north edge (``input27700``, ``input27696`` and one more). The placement stage's repair put those two repeaters 145 um apart, and the global-route estimate passed the net with the 20% margin. On extracted wires its slew is 0.396 ns at SS and 0.362 ns at FF. Read again on the final database with the placement estimate (the kit's average signal RC) in place of the extracted parasitics, the same three pins give 0.178 to 0.182 ns against 0.335 to 0.396 ns, so the flow's estimate reads the slew of a long net at about half of what the extraction rules give. The final stage swapped the driving repeaters to SLVT, which took the worst from 0.398 to 0.396 ns. A shorter repeater spacing is the fix at its cause, and needs a new placement. With ``repair_design -max_wire_length 100`` in the placement stage (commit after 5b97711), a trial on run 13's stitched database inserted 983 repeaters on 970 nets and ended at the same setup slack after repair as run 13 (+1.33 ps, worst -45.1 ps after electrical repair against -42.0 ps), with 26,578 um2 of cells against 26,416 um2. Carried on from that placement through the tree, the clock ECO, repair and global route with the flow of commit c1b77a9 (outside the build folder, 6 threads), it reached setup -8.38 ps (TNS -13.5 ps) and hold +9.63 ps after the tree, and at global route setup -1.50 ps at one endpoint, hold +10.01 ps, no overflow (33.9% of the capacity) and 28,542 um2 against run 13's -1.42 ps, +10.01 ps and 28,402 um2. Nets whose pins span more than 120 um (half perimeter) fell from 435 to 23, the longest from 217.1 to 159.6 um. It has not been routed, so its effect on the extracted slew is not measured.
 
 Not run
 -------

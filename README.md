@@ -12,7 +12,7 @@ The specification is in [doc/](doc/specification.rst), with the port-level inter
 
 Not signed off. Run 13, the current RTL and the flow of this commit, has a final database, GDS, views and a whole `signoff run --record` (figures in [runs/signoff.csv](runs/signoff.csv) and [runs/run13_signoff.rst](runs/run13_signoff.rst)), on a route cut after the router's iteration 0 with 55,382 violations, so that the final stage and sign-off fit in one session. Setup and hold, clock slew, static IR drop and the crossings now pass in sign-off, besides bench, coverage, mutants, gatesim, equiv, rtl, power, size, placement, macros, grid, parasitics, corners, sdc and exceptions, and their pending rows are removed. Open are routing, drc and lvs (the cut route: 2,173 shorts), electrical (3 pins over the slew limit at SS on one kind of net) and the size against the requirements' estimate, each in [signoff/pending](signoff/pending).
 
-Run 13 took run 12's synthesized netlist and floorplan (commit efbe80d) through the flow of commit 7f75c30 from the power grid to the route and the final stage of commit 6623363. Against run 12 it adds the clock ECO after the tree (52 ps target), each synchronizer's first stage stitched right before its second stage, repair at global route with slew and capacitance margins, the M8 and M9 mesh at 10.8 um with a grid halo that lets the M5 straps reach the rail under each macro, 25 ps more hold asked of the scan inputs in the flow's constraints, and a final-stage swap of the drivers of nets over the slew limit. The flow of this commit is run 13's, except that placement repair now keeps repeaters at most 100 um apart, judged only at placement (+1.33 ps after repair, as in run 13, with 983 more repeaters) and not yet routed. Run 12's figures come from commit ce7428a's flow on a route cut after four iterations ([runs/run12_signoff.rst](runs/run12_signoff.rst)).
+Run 13 took run 12's synthesized netlist and floorplan (commit efbe80d) through the flow of commit 7f75c30 from the power grid to the route and the final stage of commit 6623363. Against run 12 it adds the clock ECO after the tree (52 ps target), each synchronizer's first stage stitched right before its second stage, repair at global route with slew and capacitance margins, the M8 and M9 mesh at 10.8 um with a grid halo that lets the M5 straps reach the rail under each macro, 25 ps more hold asked of the scan inputs in the flow's constraints, and a final-stage swap of the drivers of nets over the slew limit. The flow of this commit is run 13's, except that placement repair now keeps repeaters at most 100 um apart, judged at placement and global route (+1.33 ps after placement repair with 983 more repeaters; setup -1.50 ps and hold +10.01 ps at global route with no overflow, against run 13's -1.42 ps and +10.01 ps) and not yet routed. Run 12's figures come from commit ce7428a's flow on a route cut after four iterations ([runs/run12_signoff.rst](runs/run12_signoff.rst)).
 
 The combiner, the decoders and the soft-bit buffer have been reworked at the causes of their size. The combiner's copy-sum ring moves only on insert behind a clock gate per row, with a read window beside it (15,914 to 9,877 cells). Each decoder keeps halved path metrics in 10 bits, compares beside its candidate adders and shifts its row register (about 13,100 to 10,700). The buffer reads its tables through one-hot and-or trees instead of indexed shifters (43,487 to 40,466). The specification now derives each unit's cell budget from its state and ports, and the combiner and decoder changes were reviewed again from the requirements and the changed plan ([doc/design_review.rst](doc/design_review.rst)). Flat synthesis gives 106,975 cells, against 116,232 in run 9 ([runs/cell_counts.txt](runs/cell_counts.txt), run 12). That is still twice the requirements' estimate of about 50,000.
 
