@@ -1,5 +1,5 @@
-Run 13: the next run's flow to a whole sign-off run
-===================================================
+Run 13: run 12's fixes to a whole sign-off run
+==============================================
 
 Run 13 takes run 12's synthesized netlist and floorplan (commit efbe80d, RTL unchanged since) through the flow that run 12's sign-off led to, and cuts the route after the router's iteration 0, so that the final stage, the views and a whole ``signoff run --record`` fit in the same session. It was built to judge the fixes for the misses of run 12 that do not depend on the route converging: hold at the scan inputs, slew on extracted wires, clock slew, static IR drop and the synchronizer crossing.
 
