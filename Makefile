@@ -17,7 +17,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 # the platform sets its own list, so the full list goes on make's command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: read-path-slack clock-eco route-more route-cut macro-table check-withdrawn check-withdrawn-self-test kit synth floorplan pdn scan gpl stitch place cts route final gds flow views views-check views-check-self-test signoff ci-flow cell-counts check-floorplan test cases cases-check
+.PHONY: read-path-slack clock-eco route-more route-steps route-cut macro-table check-withdrawn check-withdrawn-self-test kit synth floorplan pdn scan gpl stitch place cts route final gds flow views views-check views-check-self-test signoff ci-flow cell-counts check-floorplan test cases cases-check
 
 kit: $(KIT)/.made
 
@@ -105,6 +105,12 @@ clock-eco:
 route-more:
 	if [ -n "$(DRT_FROM)" ]; then cp $(DRT_FROM) $(BUILD)/5_2_route_cut.odb; else cp $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_cut.odb; fi
 	DRT_FROM=$(BUILD)/5_2_route_cut.odb LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route_more.log
+
+# carries a cut route on in the router's single-step mode (runs/route_steps.rst): DRT_FROM as for route-more,
+# DRT_STEPS repair steps at most, DRT_FIRST the default schedule's row to start from
+route-steps:
+	if [ -n "$(DRT_FROM)" ]; then cp $(DRT_FROM) $(BUILD)/5_2_route_cut.odb; else cp $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_cut.odb; fi
+	DRT_FROM=$(BUILD)/5_2_route_cut.odb LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/route_steps.tcl 2>&1 | tee $(LOGS)/5_2_route_steps.log
 
 # the route as a cut run left it, for the stages after it, when the route cannot end in the time there is
 # (ROUTE_CUT_FROM=..., default build/flow/5_2_route_drt.odb); antennas are reported, not repaired
