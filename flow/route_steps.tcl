@@ -60,7 +60,7 @@ while {$done < $steps && $violations != 0} {
 }
 
 # The router writes its wires to the database only here, so no step before it can leave a snapshot,
-# and a second session in the same process counts the first one's violations again.
+# and a second single-step run in the same process counts the first one's violations again.
 drt::step_end
 
 # kept before antenna repair: the kit has no diode cell, and a failed repair would lose the route

@@ -1,0 +1,284 @@
+Route continuation in single-step mode
+======================================
+
+The design needs more than five hours of detailed routing, so a route has to be carried from one run of the flow to the next. ``make route-steps`` (``flow/route_steps.tcl``, commit 7b6644f) continues a cut route in the router's single-step mode: it loads ``DRT_FROM``, runs one check step over every tile and then repair steps that rip up nets only around known violations, with the arguments of the default schedule's repair iterations. This record gives what the router does with a routed database, the trials on the platform's example design and the limits found. The stage has not been run on the design.
+
+What the router does with a routed database
+-------------------------------------------
+
+The facts below were read in the detailed router's source in OpenROAD's public repository (``TritonRoute.cpp``, ``dr/FlexDR.cpp``, ``dr/FlexDR_maze.cpp``, ``dr/FlexDR_init.cpp``, ``dr/FlexDRFlow.cpp``). The revision read is not known to be the one built here (26Q2), but the machine's binary holds the same entry points (``drt::detailed_route_step_drt``, the guide-tile and stubborn-tile flows, ``Skipping iteration``), and every behaviour below that the trials could show was seen in them.
+
+Both modes start alike. The nets' wires are read from the database and kept, and every net with wires is marked as having initial routing. Pin access runs again unless ``-no_pin_access`` is given, in which case the access points stored in the database are used. The guides are read from the database and track assignment runs over all of them. The router then prepares its data, with the iteration counter at 0.
+
+A plain ``detailed_route`` then runs the default schedule. When any net has initial routing, rows 0 to 2, which rip up every net, run in incremental mode instead (ripup mode 3). In that mode every tile is visited, nets without wires are routed and the nets with wires are only checked, so iterations 0 to 2 of a continuation change nothing in a fully routed database and repair starts at row 3. The rows that rip up every net later in the schedule (17, 25, 33, 41, 49, 57) are not changed. A database is written after each iteration that ends with violations when the ``snapshot`` debug level is set.
+
+With ``-single_step_dr`` the router stops after its preparation, and each ``drt::step_dr`` runs one iteration with the nine arguments given, then advances the iteration counter. The wires reach the database only at ``drt::step_end``. Ripup modes are numbered 0 (violations), 1 (all), 2 (near violations) and 3 (incremental), and any other number is taken as 3.
+
+Three rules decide what a step does on a loaded route:
+
+- Violations are not kept in the database. A step in mode 0 or 2 returns at once when the router knows of none, so repair steps alone leave a loaded route as it is.
+- In iteration 0 every tile is visited, and a net's boundary points on a tile edge come from track assignment, except for a net with wires in mode 3, whose points come from its wires. After iteration 0, a tile with no known violation in its DRC box is skipped.
+- With 100 violations or fewer, a repair step routes tiles built around the guides of the nets in violation. When such a step changes nothing, the next one works on clusters of violations with three DRC and three marker costs, and after that steps are skipped until the arguments change (the offset and size do not count).
+
+DRT-1231 is raised when a tile builds a pin for which none of the access points lies inside the tile. It was not seen in any trial here.
+
+The default schedule, with the route shape cost of 8 and marker cost of 32, has these rows. Every row has a size of 7 unless noted. Near-violation rows (23, 30, 37, 44, 51, 58) use costs of 8 and 32 and the fixed-shape cost of their group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 12 12 12 14 12
+
+   * - rows
+     - ripup mode
+     - maze end
+     - DRC cost
+     - marker cost
+     - fixed-shape cost
+     - decay
+   * - 0 to 2
+     - all, offsets 0, -2, -5, guides followed
+     - 3
+     - 8
+     - 0, 8, 8
+     - 8
+     - 0.95
+   * - 3 to 9
+     - violations, offsets 0 to -6
+     - 8
+     - 8
+     - 32
+     - 16
+     - 0.95
+   * - 10 to 16
+     - violations
+     - 8
+     - 16
+     - 32
+     - 24, 32 from row 15
+     - 0.95
+   * - 17
+     - all, offset -3
+     - 8
+     - 8
+     - 32
+     - 32
+     - 0.95
+   * - 18 to 24
+     - violations, row 23 near
+     - 8
+     - 32
+     - 32
+     - 32, 80 from row 20
+     - 0.95
+   * - 25
+     - all, size 5, offset -2
+     - 8
+     - 8
+     - 32
+     - 80
+     - 0.95
+   * - 26 to 32
+     - violations, row 30 near
+     - 8
+     - 64
+     - 64
+     - 80, 400 from row 30
+     - 0.95
+   * - 33, 41, 49, 57
+     - all, size 3
+     - 8
+     - 8
+     - 32
+     - 400, then 800
+     - 0.95 to 0.999
+   * - 34 to 40
+     - violations, row 37 near
+     - 8
+     - 128
+     - 128
+     - 400, 800 at row 40
+     - 0.95, 0.99 at row 40
+   * - 42 to 48
+     - violations, row 44 near
+     - 16
+     - 128
+     - 128
+     - 800
+     - 0.99
+   * - 50 to 56
+     - violations, row 51 near
+     - 32
+     - 256
+     - 256
+     - 800
+     - 0.999
+   * - 58 to 64
+     - violations, row 58 near
+     - 64
+     - 512
+     - 512
+     - 800
+     - 0.999
+
+The stage
+---------
+
+``flow/route_steps.tcl`` loads ``DRT_FROM`` and starts single-step mode with ``-no_pin_access``, so that the access points are the ones the wires were drawn to. Its first step is a check step in mode 3 with row 0's arguments: it visits every tile, routes any net without wires and leaves the loaded route's violations known to the router. Repair steps in mode 0 follow, one for each violation-mode row of the schedule from ``DRT_FIRST`` (default 3), until no violations are left or ``DRT_STEPS`` (default 20) steps have run. The last row is repeated if the list runs out. ``drt::step_end`` then writes the wires, and the outputs are those of ``flow/detail_route.tcl``: ``5_2_route_drt.odb``, the router's report, the antenna rounds and ``5_2_route.odb``. The antenna rounds run only when the steps ended without violations, since each round routes again in full and would undo the cut. The rows that rip up every net are left out, as are the near-violation rows.
+
+No database can be written between steps, so a run that is stopped before ``drt::step_end`` loses all its steps. A run that is cut by ``DRT_STEPS`` writes its route, and the next run continues from it.
+
+Trials
+------
+
+Trials were run on the platform's example design ``gcd`` (about 500 pins), taken to global route by the platform's flow with its own settings, and on a denser copy (core utilization 70%, placement density 0.75), called gcd dense below. Routing layers were M2 to M7 (clock M4 to M7), on 2 threads, with the scripts and databases outside the repository. The machine was shared with a 12-thread route, and two repeats of one trial took 37.6 and 28.2 s, so times are good to about 10 s. The snapshots came from a fresh route with the ``snapshot`` debug level. Violations are the router's count and, in a separate process on the written database, ``drt::check_drc``.
+
+.. list-table:: Fresh routes (``flow/detail_route.tcl``)
+   :header-rows: 1
+   :widths: 20 40 14 14 12
+
+   * - design
+     - violations after each iteration
+     - time (s)
+     - wire (um)
+     - check_drc
+   * - gcd
+     - 63, 9, 8, 0
+     - 62.8
+     - 758
+     - 5
+   * - gcd dense
+     - 62, 12, 6, 1, 1, 0
+     - 106.7
+     - 785
+     - 0
+
+The snapshots read 48, 11 and 13 violations with ``drt::check_drc`` after iterations 0, 1 and 2 of gcd, and 38, 12, 6, 1 and 1 after iterations 0 to 4 of gcd dense.
+
+Each snapshot was continued by ``flow/detail_route.tcl`` with ``DRT_FROM`` (plain, as ``make route-more`` does) and by ``flow/route_steps.tcl`` (steps). The first count of each run is the count of its first pass over the loaded route.
+
+.. list-table:: Continuations from snapshots
+   :header-rows: 1
+   :widths: 18 10 8 32 10 10 12
+
+   * - design, snapshot
+     - stage
+     - time (s)
+     - violations after each pass or step
+     - wire (um)
+     - vias
+     - check_drc
+   * - gcd, iteration 0
+     - plain
+     - 58.6
+     - 49, 49, 49, 0
+     - 763
+     - 3,013
+     - 0
+   * - gcd, iteration 0
+     - steps
+     - 39.9
+     - 49, 0
+     - 764
+     - 3,012
+     - 0
+   * - gcd, iteration 1
+     - plain
+     - 54.6
+     - 13, 13, 13, 0
+     - 763
+     - 3,008
+     - 2
+   * - gcd, iteration 1
+     - steps
+     - 34.5
+     - 13, 0
+     - 763
+     - 3,008
+     - 2
+   * - gcd, iteration 2
+     - plain
+     - 43.7
+     - 12, 12, 12, 0
+     - 760
+     - 2,991
+     - 5
+   * - gcd, iteration 2
+     - steps
+     - 32.3
+     - 12, 0
+     - 760
+     - 2,999
+     - 5
+   * - gcd dense, iteration 0
+     - plain
+     - 59.6
+     - 49, 49, 49, 0
+     - 777
+     - 3,083
+     - 0
+   * - gcd dense, iteration 0
+     - steps
+     - 28.2
+     - 49, 0
+     - 779
+     - 3,082
+     - 0
+   * - gcd dense, iteration 2
+     - plain
+     - 99.0
+     - 17, 17, 17, 1, 1, 0
+     - 785
+     - 3,061
+     - 0
+   * - gcd dense, iteration 2
+     - steps
+     - 54.4
+     - 17, 1, 1, 0
+     - 785
+     - 3,061
+     - 0
+   * - gcd dense, iteration 4
+     - plain
+     - 87.9
+     - 12, 12, 12, 1, 1, 0
+     - 785
+     - 3,061
+     - 0
+   * - gcd dense, iteration 4
+     - steps
+     - 58.2
+     - 12, 1, 1, 0
+     - 785
+     - 3,061
+     - 0
+
+Every continuation ended with no violations in the router's count, within about 1% of the fresh route's wire length. The steps saved pin access (7 to 11 s here) and the plain continuation's second and third check passes, which changed nothing. The check pass took 5 to 8 s, against 13 to 18 s for a fresh route's iteration 0, and the process peaked at 0.78 GB during it, against 1.25 GB.
+
+A route carried over two runs also ended clean. From gcd dense's iteration 2 snapshot, ``DRT_STEPS=1`` stopped with 1 violation (``drt::check_drc`` 1) in 36.4 s, and a second run from its ``5_2_route_drt.odb`` read 6 violations in its check pass and ended with none after three steps in 79.1 s. ``DRT_FIRST=10`` from the same snapshot also ended with none after three steps (72.3 s). From global route, with no wires, the check step routed every net (62 violations) and one repair step cleared them, in 42.0 s against 106.7 s for the fresh route and at 776 um, so rows 1 and 2 were not needed on this design.
+
+The check pass counts more violations on a loaded route than the run that wrote it (17 against 6, 12 against 1, 6 against 1), and ``drt::check_drc`` in a separate process differs from both. The 5 and 2 violations that ``drt::check_drc`` reads on some clean gcd routes are corner spacing on M2, where the router reports none, and the fresh route shows them too:
+
+.. code-block:: text
+
+   violation type: Corner Spacing
+   	srcs: net:_126_ net:_128_
+   	bbox = (5.9270, 3.9780) - (5.9350, 3.9960) on Layer M2
+
+What failed
+-----------
+
+Repair steps without a check step did nothing. From gcd's iteration 0 snapshot, seven steps in mode 0 returned in 0.0 s each, the router's report held no violation, and ``drt::check_drc`` read the snapshot's 48. A continuation of this kind reports a clean route that is not.
+
+A second single-step run in the same process did not work. After ``drt::step_end``, a new ``detailed_route -single_step_dr`` kept the 49 violations of the first and restarted at iteration 0, where a repair step draws boundary points from track assignment. On gcd dense its repair step ended with 51, the next (stubborn tiles) with 51, and the third was skipped, with the database unchanged (``drt::check_drc`` 38). A draft of the stage that wrote a database after every step this way counted one violation more in each run, ended after 20 steps with 20, and left 1 in the database.
+
+``write_db`` between steps wrote the loaded wires (``drt::check_drc`` 38 after two steps that the router counted as clean), which is why the stage writes no snapshots.
+
+Not tried
+---------
+
+Only ``gcd`` is installed among the platform's asap7 designs here, so nothing larger was run. How long the check pass takes at 107,000 cells, the memory it needs, and whether DRT-1231 is raised in it are not known. Run 12's plain continuation raised DRT-1231 in its iteration 0, which is such a pass, and had reached 20% after 10 minutes on 12 threads. Whether the stored access points of ``-no_pin_access`` avoid the error was not tested. The near-violation rows, the clip-size growth that the plain schedule applies after congested iterations, and the antenna rounds (no route here had an antenna violation) were not exercised.
+
+Use on the design
+-----------------
+
+Against ``make route-more``, the stage saves pin access and two of the three check passes, so each run carries one full pass over the route before any repair. If the pass runs at run 12's pace, about 50 minutes on 12 threads, a continuation would save about 100 minutes over ``make route-more`` but still spend 50 minutes of each run on checking. A run must end at ``drt::step_end`` to keep anything, so ``DRT_STEPS`` has to be chosen from the time per step of the previous run, whereas ``make route-more`` leaves a database after every iteration. The stage can therefore carry the route over several runs only if the check pass is well inside a run and does not stop at DRT-1231, and neither was measured here.
