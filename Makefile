@@ -10,6 +10,7 @@ BUILD := build/flow
 LOGS := $(BUILD)/logs
 KIT := build/kit/asap7
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/sigx/base
+ORFS_LOGS := $(BUILD)/orfs/logs/asap7/sigx/base
 # each stage's log ends with its time and peak memory
 OPENROAD := /usr/bin/time -f 'stage: %e s, %M kB peak' openroad -exit -no_init -threads $(NUM_CORES)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -17,7 +18,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 # the platform sets its own list, so the full list goes on make's command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: read-path-slack clock-eco route-more route-cut macro-table check-withdrawn check-withdrawn-self-test kit synth floorplan pdn scan gpl stitch place cts route final gds flow views views-check views-check-self-test signoff ci-flow cell-counts check-floorplan test cases cases-check
+.PHONY: read-path-slack clock-eco wire-ends route-more route-cut macro-table check-withdrawn check-withdrawn-self-test kit synth floorplan pdn scan gpl stitch place cts route final gds flow views views-check views-check-self-test signoff ci-flow cell-counts check-floorplan test cases cases-check
 
 kit: $(KIT)/.made
 
@@ -113,14 +114,20 @@ route-cut:
 
 final: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/final.tcl flow/eco_vt.tcl
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/final.tcl flow/eco_vt.tcl flow/wire_ends.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+# the wire-end step of the final stage alone, in place, on a final database written without it;
+# stream it with make -o build/flow/6_final.odb gds
+wire-ends:
+	mkdir -p $(LOGS)
+	WIRE_ENDS_DB=$(BUILD)/6_final.odb $(OPENROAD) flow/wire_ends.tcl 2>&1 | tee $(LOGS)/6_wire_ends.log
 
 # the platform's own stream-out, on the final DEF copied where it looks
 gds: $(BUILD)/6_final.gds
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
-	mkdir -p $(ORFS_RESULTS)
+	mkdir -p $(ORFS_RESULTS) $(ORFS_LOGS)
 	cp $(BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES) \
 	    DONT_USE_CELLS='$(DONT_USE)' GDS_ALLOW_EMPTY='fake.*' do-gds 2>&1 | tee $(LOGS)/6_gds.log

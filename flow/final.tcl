@@ -37,6 +37,10 @@ eco_vt max 3
 eco_slew 3
 eco_vt min 2
 
+# wire ends in the form the stream-out draws as the database does, on the wires as they are written
+source flow/wire_ends.tcl
+extend_wire_ends
+
 write_db build/flow/6_final.odb
 write_def build/flow/6_final.def
 write_verilog build/flow/6_final.v
