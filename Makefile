@@ -120,8 +120,9 @@ route-cut:
 
 final: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/final.tcl flow/eco_vt.tcl flow/wire_ends.tcl
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/final.tcl flow/eco_vt.tcl flow/final_write.tcl flow/wire_ends.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+	$(OPENROAD) flow/final_write.tcl 2>&1 | tee $(LOGS)/6_final_write.log
 
 # the wire-end step of the final stage alone, in place, on a final database written without it;
 # stream it with make -o build/flow/6_final.odb gds

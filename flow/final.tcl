@@ -12,6 +12,15 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# extract_parasitics writes every wire again without the router's patches (run 13 lost 252,222 patch
+# rectangles on 85,066 nets), so the routed wires are kept here, and flow/final_write.tcl gives this copy
+# the masters that the ECO below changes
+write_db build/flow/6_1_fill.odb
+set eco_masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set eco_masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # timing on extracted wires at both corners
 source build/kit/asap7/setRC.tcl
 set ::clock_tree_built 1
@@ -37,12 +46,25 @@ eco_vt max 3
 eco_slew 3
 eco_vt min 2
 
-# wire ends in the form the stream-out draws as the database does, on the wires as they are written
-source flow/wire_ends.tcl
-extend_wire_ends
-
-write_db build/flow/6_final.odb
-write_def build/flow/6_final.def
+# masters changed by the ECO; it adds and removes no instance
+set swaps [open build/flow/6_final_swaps.txt w]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $eco_masters $name]} {
+        error "final: $name is not in the filled database"
+    }
+    if {[dict get $eco_masters $name] ne $master} {
+        puts $swaps [list $name $master]
+        incr count
+    }
+}
+close $swaps
+if {[llength [[ord::get_db_block] getInsts]] != [dict size $eco_masters]} {
+    error "final: the ECO changed the instance count"
+}
+puts "final: $count masters changed by the ECO"
 write_verilog build/flow/6_final.v
 
 file mkdir build/flow/reports
