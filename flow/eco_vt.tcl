@@ -9,6 +9,8 @@
 set ::eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5.0}]
 set ::eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2.0}]
 set ::eco_paths [expr {[info exists ::env(ECO_PATHS)] ? $::env(ECO_PATHS) : 300}]
+# flops and latches join only a last round, since their clock-to-output moves every path they launch
+set ::eco_flops 0
 
 proc eco_flavor {master} {
     if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavor]} {
@@ -60,7 +62,10 @@ proc eco_path_insts {path_end} {
         }
         set inst [get_cells -of_objects $pin]
         set ref [get_property $inst ref_name]
-        if {[regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC)} $ref] || [eco_flavor $ref] eq ""} {
+        if {[eco_flavor $ref] eq "" || [regexp {^(ICG|ASYNC)} $ref]} {
+            continue
+        }
+        if {!$::eco_flops && [regexp {^(DFF|SDF|DLL|DHL)} $ref]} {
             continue
         }
         lappend insts $inst

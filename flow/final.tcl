@@ -44,6 +44,10 @@ eco_vt max 3
 # slew misses that the global-route estimate passed (run 12: 114 pins at SS on 13 nets, worst 0.398 ns; on its
 # final database this took them to 86 on 5 nets, worst 0.385 ns, with setup and hold as they were)
 eco_slew 3
+# run 14 kept -4.2 ps after these rounds, on a path whose cells were all either SLVT or held by hold
+# margins, launched by an LVT scan flop with 112 ps from clock to output
+set ::eco_flops 1
+eco_vt max 2
 eco_vt min 2
 
 # masters changed by the ECO; it adds and removes no instance
