@@ -11,6 +11,8 @@ set ::eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_H
 set ::eco_paths [expr {[info exists ::env(ECO_PATHS)] ? $::env(ECO_PATHS) : 300}]
 # flops and latches join only a last round, since their clock-to-output moves every path they launch
 set ::eco_flops 0
+# slack below which an endpoint is repaired, per side
+set ::eco_target [dict create max 0.0 min 0.0]
 
 proc eco_flavor {master} {
     if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavor]} {
@@ -100,7 +102,7 @@ proc eco_vt {side rounds} {
     set swapped 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count $::eco_paths \
-            -endpoint_path_count 1 -slack_max 0]
+            -endpoint_path_count 1 -slack_max [dict get $::eco_target $side]]
         if {[llength $ends] == 0} {
             break
         }

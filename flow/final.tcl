@@ -48,7 +48,10 @@ eco_slew 3
 # margins, launched by an LVT scan flop with 112 ps from clock to output
 set ::eco_flops 1
 eco_vt max 2
-eco_vt min 2
+# sign-off read hold 3 ps below this stage on run 14's input-port paths at FF (ing_tdata[10]: -2.9 ps
+# against +0.15 ps), so hold is repaired up to 5 ps
+dict set ::eco_target min 5.0
+eco_vt min 3
 
 # masters changed by the ECO; it adds and removes no instance
 set swaps [open build/flow/6_final_swaps.txt w]
