@@ -24,7 +24,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 # timing on extracted wires at both corners
 source build/kit/asap7/setRC.tcl
 set ::clock_tree_built 1
-read_sdc constraints/sigx_func.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file build/kit/asap7/rcx_patterns.rules
 # the kit's extraction rules hold one process corner, so both timing corners get the same parasitics
@@ -34,6 +33,10 @@ file copy -force build/flow/6_final_slow.spef build/flow/6_final_fast.spef
 # 57 ps worse than sign-off did (-66.9 against -9.6 ps)
 read_spef -corner slow build/flow/6_final_slow.spef
 read_spef -corner fast build/flow/6_final_fast.spef
+# the port budgets follow the mean clock arrival at the time the SDC is read, so it is read on the
+# extracted wires: read before extraction, it gave run 14's ing_tdata[10] a reference pin 12 ps later
+# at FF than sign-off's, and hold 8.6 ps better (+8.65 ps against -2.94 ps)
+read_sdc constraints/sigx_func.sdc
 
 # threshold-voltage ECO on the routed wires (flow/eco_vt.tcl): on run 7's final database it took setup
 # from -35.3 to +0.4 ps with 399 swaps in 14 minutes; hold gained nothing there
@@ -48,8 +51,9 @@ eco_slew 3
 # margins, launched by an LVT scan flop with 112 ps from clock to output
 set ::eco_flops 1
 eco_vt max 2
-# sign-off read hold 3 ps below this stage on run 14's input-port paths at FF (ing_tdata[10]: -2.9 ps
-# against +0.15 ps), so hold is repaired up to 5 ps
+# with both corners loaded, the fast corner's port budgets still follow a mean arrival that the slow
+# corner moves (run 14's ing_tdata[10]: -1.72 ps here against -2.94 ps in sign-off), so hold is repaired
+# up to 5 ps
 dict set ::eco_target min 5.0
 eco_vt min 3
 

@@ -153,12 +153,59 @@ leave the merged metal of each net on each layer as it was (428 net and layer pa
 the step changes nothing. With a writer that was broken on purpose (every extension 1 nm longer), the
 read-back comparison stopped the step at the first changed net.
 
+Router patches kept
+-------------------
+
+The final database above holds no patch rectangles, where the router's database holds 252,222 of them on
+85,066 nets. ``extract_parasitics`` writes every wire again without them, and the final stage wrote its
+database after the extraction. Since commit 46e5e71 the final stage writes the filled route as
+``6_1_fill.odb`` before the extraction, lists the masters that the ECO changes in ``6_final_swaps.txt``,
+and ``flow/final_write.tcl`` writes the final database and DEF from that copy with those masters. On run
+13's route (the same ``5_2_route.odb``, the final stage of that commit on 3 threads) the ECO ended as in
+run 13 (setup +0.76 ps, hold +0.30 ps, 171 swaps). The wire-end step found no end to change, and the
+stream-out log has no warning on joined paths, since the router's own wires keep each short step as a
+path of its own. ``--only lvs`` and ``--only drc`` (each on 2 jobs, own ``--out``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 13 (no patches)
+     - run 13's route with patches
+   * - lvs gds/wires
+     - 59 missing
+     - 0
+   * - lvs shorts
+     - 2,173
+     - 2,192
+   * - M2 corner spacing (M2.S.6)
+     - 427
+     - 3
+   * - M3 corner spacing (M3.S.6)
+     - 2,073
+     - 6
+   * - M2 spacing (M2.S.2)
+     - 2
+     - 0
+   * - M4 spacing (M4.S.1, M4.S.2)
+     - 204, 240
+     - 230, 302
+   * - M4 bends (M4.AUX.3)
+     - 246
+     - 260
+   * - M5, M6 and M7 spacing (M5.S.2, M6.S.1, M6.S.2, M7.S.2)
+     - 54, 2, 0, 0
+     - 52, 2, 16, 4
+   * - markers in rules that stock blocks break too (not judged)
+     - 53,494 in 20 rules
+     - 54,190 in 18 rules
+
+The patches clear nearly all corner-spacing markers on M2 and M3, and the route, cut after iteration 0,
+still breaks spacing on M4 to M7 and shorts its nets. The 19 extra shorts were not read.
+
 Not checked
 -----------
 
-- The step has not run inside a whole final stage. Its place in ``flow/final.tcl`` (after the ECO,
-  before ``write_db``) matches the state of run 13's final database, on which it was run.
 - drc ran on the sign-off's default draw of 103 windows only.
-- The final database holds no patch rectangles, where the router's database holds 252,222 of them on
-  85,066 nets. The final stage writes its database after ``extract_parasitics``, which the sign-off's
-  layout notes say drops them. This was not followed further here.
+- A wire that still carries patch rectangles is not written again by the wire-end step. On the router's
+  own wires no end needed it, and whether the step is still needed on a converged route is not known.
