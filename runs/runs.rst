@@ -133,5 +133,14 @@ Every run of the flow that decided something, newest last. Slack is setup slack 
      - 0
      - 55,382 after iteration 0 (61 minutes on 12 threads, 41.1 GB), cut there; sign-off: 2,173 shorts, 23 of 25 deck items failing
      - 28,346 um2 after the tree (61%), die 155.52 x 311.04 um
+   * - 14
+     - efbe80d to the floorplan (run 12's netlist), c1b77a9 from placement to the route, c032890 for the final stage of the record run and 1d99030 for the final stage after it
+     - final database, GDS, views and a whole sign-off run, on the route cut after the router's iteration 0
+     - -1.50 at global route; -8.38 after the tree; +1.33 at placement; +0.95 in sign-off
+     - -0.0135 after the tree
+     - +10.01 ps at global route; +9.63 ps after the tree; -2.94 ps at FF in the record run, +5.11 ps with the final stage of 1d99030 (``--only slack``)
+     - 0
+     - 56,689 after iteration 0 (72.6 minutes on 12 threads, 41.0 GB), cut there; sign-off: 2,181 shorts, 39 of 43 routing items and 18 of 21 deck items failing
+     - 28,542 um2 at global route, die 155.52 x 311.04 um
 
-Slack of run 3 is after the clock tree, with propagated clocks and estimated wires; of runs 4 and 10, after placement with ideal clocks; of runs 5 to 9, at global route with propagated clocks and global-route wires. Records: :doc:`trial_placement` (run 1), :doc:`buffer_rework` (run 2), :doc:`first_pass` (run 3), :doc:`placement_fixes` (run 4), :doc:`full_rebuild` (run 5), :doc:`first_route` (run 6), :doc:`first_signoff` (run 7), :doc:`macro_clock_rebuild` (run 7's whole sign-off and run 8), :doc:`flat_synthesis` (runs 9 and 10), :doc:`leaf_order` (run 11), :doc:`reworked_units` and :doc:`run12_signoff` (run 12), :doc:`run13_signoff` (run 13).
+Slack of run 3 is after the clock tree, with propagated clocks and estimated wires; of runs 4 and 10, after placement with ideal clocks; of runs 5 to 9, at global route with propagated clocks and global-route wires. Records: :doc:`trial_placement` (run 1), :doc:`buffer_rework` (run 2), :doc:`first_pass` (run 3), :doc:`placement_fixes` (run 4), :doc:`full_rebuild` (run 5), :doc:`first_route` (run 6), :doc:`first_signoff` (run 7), :doc:`macro_clock_rebuild` (run 7's whole sign-off and run 8), :doc:`flat_synthesis` (runs 9 and 10), :doc:`leaf_order` (run 11), :doc:`reworked_units` and :doc:`run12_signoff` (run 12), :doc:`run13_signoff` (run 13), :doc:`run14_signoff` (run 14), with :doc:`gds_wires` and :doc:`route_steps`.

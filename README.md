@@ -4,15 +4,15 @@ sigx is the HE-SIG-B and EHT-SIG user-field extractor of a Wi-Fi 7 OFDMA protoco
 
 ![layout by unit](runs/layout_final.png)
 
-Run 13's final database (155.52 x 311.04 um, the flow of this commit on run 12's netlist), cells coloured by unit with darker shades for denser bins: soft-bit buffer orange, decoders green, teal and olive (0, 1, 2), combiner red, RU map pink, retire brown, records lilac, registers slate, trace cyan, parser yellow, ingress crimson. Macros are solid: soft-bit buffer banks blue, decision memories green, record queue purple; M8 and M9 power straps grey. A cell without a unit in its name takes the unit of the cells it drives (`scripts/units.py`). Run 12 at global route is [runs/layout_grt.png](runs/layout_grt.png), run 7's routed layout [runs/layout_route.png](runs/layout_route.png) and run 4's placed layout [runs/layout_place.png](runs/layout_place.png).
+Run 14's final database (155.52 x 311.04 um, the flow of this commit on run 12's netlist), cells coloured by unit with darker shades for denser bins: soft-bit buffer orange, decoders green, teal and olive (0, 1, 2), combiner red, RU map pink, retire brown, records lilac, registers slate, trace cyan, parser yellow, ingress crimson. Macros are solid: soft-bit buffer banks blue, decision memories green, record queue purple; M8 and M9 power straps grey. A cell without a unit in its name takes the unit of the cells it drives (`scripts/units.py`). Run 12 at global route is [runs/layout_grt.png](runs/layout_grt.png), run 7's routed layout [runs/layout_route.png](runs/layout_route.png) and run 4's placed layout [runs/layout_place.png](runs/layout_place.png).
 
 The specification is in [doc/](doc/specification.rst), with the port-level interface in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-Not signed off. Run 13, the current RTL and the flow of this commit, has a final database, GDS, views and a whole `signoff run --record` (figures in [runs/signoff.csv](runs/signoff.csv) and [runs/run13_signoff.rst](runs/run13_signoff.rst)), on a route cut after the router's iteration 0 with 55,382 violations, so that the final stage and sign-off fit in one session. Setup and hold, clock slew, static IR drop and the crossings now pass in sign-off, besides bench, coverage, mutants, gatesim, equiv, rtl, power, size, placement, macros, grid, parasitics, corners, sdc and exceptions, and their pending rows are removed. Open are routing, drc and lvs (the cut route: 2,173 shorts), electrical (3 pins over the slew limit at SS on one kind of net) and the size against the requirements' estimate, each in [signoff/pending](signoff/pending).
+Not signed off. Run 14, the current RTL and the flow of this commit, has a final database, GDS, views and a whole `signoff run --record` (figures in [runs/signoff.csv](runs/signoff.csv) and [runs/run14_signoff.rst](runs/run14_signoff.rst)), on a route cut after the router's iteration 0 with 56,689 violations, so that the final stage and sign-off fit in one session. Slew on extracted wires now passes at SS and FF, and the GDS holds every wire of the database, so their pending rows are removed. The record run missed hold at FF by 2.94 ps on three input-port endpoints. The final stage of this commit, which reads the SDC on the extracted wires, takes the same route to setup +0.95 ps and hold +5.11 ps in sign-off's slack check, and that database is the one that goes on; the whole sign-off was not run on it again. Also passing: bench, coverage, mutants, gatesim, equiv, rtl, power, static IR drop, crossings, size, placement, macros, grid, parasitics, corners, sdc and exceptions. Open are routing, drc and lvs (the cut route: 2,181 shorts), 2 clock pins 0.66 ps over the 60 ps slew limit at TT, and the size against the requirements' estimate, each in [signoff/pending](signoff/pending).
 
-Run 13 took run 12's synthesized netlist and floorplan (commit efbe80d) through the flow of commit 7f75c30 from the power grid to the route and the final stage of commit 6623363. Against run 12 it adds the clock ECO after the tree (52 ps target), each synchronizer's first stage stitched right before its second stage, repair at global route with slew and capacitance margins, the M8 and M9 mesh at 10.8 um with a grid halo that lets the M5 straps reach the rail under each macro, 25 ps more hold asked of the scan inputs in the flow's constraints, and a final-stage swap of the drivers of nets over the slew limit. The flow of this commit is run 13's, except that placement repair now keeps repeaters at most 100 um apart, judged at placement and global route (+1.33 ps after placement repair with 983 more repeaters; setup -1.50 ps and hold +10.01 ps at global route with no overflow, against run 13's -1.42 ps and +10.01 ps) and not yet routed. Run 12's figures come from commit ce7428a's flow on a route cut after four iterations ([runs/run12_signoff.rst](runs/run12_signoff.rst)).
+Run 14 took run 12's synthesized netlist and floorplan (commit efbe80d) through placement with repeaters at most 100 um apart (commit c1b77a9), which cut the nets spanning more than 120 um from 435 to 23, and the flow of that commit to the route. Its final stage keeps the router's patches: the routed wires are written before the extraction, which rewrites them without patches, and the ECO's masters are applied to that copy (`flow/final_write.tcl`). On run 13's route that took M2 and M3 corner spacing in the deck from 427 and 2,073 to 3 and 6 and left no database wire missing from the GDS ([runs/gds_wires.rst](runs/gds_wires.rst)). The threshold-voltage ECO now ends with a setup round in which flops may change flavor too, and repairs hold up to 5 ps. Run 13's figures come from run 12's netlist with the flow of commit 7f75c30 ([runs/run13_signoff.rst](runs/run13_signoff.rst)), run 12's from commit ce7428a's flow on a route cut after four iterations ([runs/run12_signoff.rst](runs/run12_signoff.rst)).
 
 The combiner, the decoders and the soft-bit buffer have been reworked at the causes of their size. The combiner's copy-sum ring moves only on insert behind a clock gate per row, with a read window beside it (15,914 to 9,877 cells). Each decoder keeps halved path metrics in 10 bits, compares beside its candidate adders and shifts its row register (about 13,100 to 10,700). The buffer reads its tables through one-hot and-or trees instead of indexed shifters (43,487 to 40,466). The specification now derives each unit's cell budget from its state and ports, and the combiner and decoder changes were reviewed again from the requirements and the changed plan ([doc/design_review.rst](doc/design_review.rst)). Flat synthesis gives 106,975 cells, against 116,232 in run 9 ([runs/cell_counts.txt](runs/cell_counts.txt), run 12). That is still twice the requirements' estimate of about 50,000.
 
@@ -23,7 +23,7 @@ After the tree, the chains are now stitched again by clock leaf, so that a scan 
 | sustained rate, `workload` | at least 1,700 steps per 1,000 cycles | 2,313 | bench on RTL, commit ba1f1b5 (CI run) |
 | soft-buffer read latency, `latency` | at most 4 cycles | 4 | bench on RTL, commit ba1f1b5 (CI run) |
 | bench runs | all pass | 12 of 12 | `make test` in a CI run on a clean clone, commit ba1f1b5 |
-| sustained rate and read latency on the final netlist | as on RTL | 2,313 and 4 (four seeds each) | run 13, `signoff run` (gatesim) |
+| sustained rate and read latency on the final netlist | as on RTL | 2,313 and 4 (four seeds each) | run 14, `signoff run` (gatesim) |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | `make test`, commit ba1f1b5 |
 | line and branch coverage | 90% each | 99.3% of lines, 99.0% of branches | `make test`, commit ba1f1b5 |
 | synthesized cells | at most 150,000 (1.5 x the limits' 100,000); the requirements plan about 50,000 | 106,980 (116,230 in run 9, 172,585 in run 4) | run 12, `signoff run --only size` |
@@ -31,28 +31,28 @@ After the tree, the chains are now stitched again by clock leaf, so that a scan 
 | utilization at floorplan | 52% | 51.87% | run 12 |
 | outline | twice as tall as wide | 155.52 x 311.04 um, from the synthesized area | run 12 |
 | core setup slack at placement, slow corner | at least -50 ps | -42.0 ps after electrical repair, +1.33 ps after setup repair | run 12 |
-| SLVT share | at most 28% of cells | 4.5% after placement (run 12), 4.39% on the final database (run 13) | runs 12 and 13, `make cell-counts`, `scripts/check_slvt.py` |
+| SLVT share | at most 28% of cells | 4.5% after placement (run 12), 4.30% on the final database (run 14) | runs 12 and 14, `make cell-counts`, `scripts/check_slvt.py` |
 | scan chains | 32, balanced within 10% | 32 of 836 or 837 flops (0.1%), 250 lockup latches, both ends within 20 um of the south edge | run 12's tree, `scripts/scan_chains.py` |
-| scan shift through every chain | all 32 | 32 of 32 on run 13's final netlist | run 13, `scripts/scan_shift.py` |
-| own checks on the final database | no miss | floorplan 0, SLVT 4.39%, macro clocks 12 of 12, chains 0 (3 lockup latches that repair resized to DLLx2 RVT pass the chain check's rule of commit c4da837, which takes any DLL latch), views 11 of 11 | run 13, `scripts/check_floorplan.py`, `check_slvt.py`, `check_macro_clocks.py`, `scan_chains.py`, `make views-check` |
+| scan shift through every chain | all 32 | 32 of 32 on run 14's final netlist | run 14, `scripts/scan_shift.py` |
+| own checks on the final database | no miss | floorplan 0, SLVT 4.30%, macro clocks 12 of 12, chains 0 (32 of 835 to 837 flops, 248 lockup latches), views all pass | run 14, `scripts/check_floorplan.py`, `check_slvt.py`, `check_macro_clocks.py`, `scan_chains.py`, `make views-check` |
 | no unknown control output after reset | none | none | `scripts/xcheck.py` on RTL, commit ae27414 (CI) |
-| setup and hold after the clock tree | not negative | setup -6.16 ps (TNS -22.3 ps), hold +9.49 ps, after one round of hold repair (558 s); run 12: -4.5 ps and +8.6 ps | run 13 |
-| global-route overflow | none | 0 on every layer, 33.7% of the capacity used | runs 12 and 13 |
-| setup and hold at global route | not negative | setup -1.42 ps (one endpoint), hold +10.01 ps, no slew or capacitance miss on the placement estimate (run 12: -0.67 ps and +10.0 ps) | run 13 |
-| detailed routing | no DRC violation | run 13: 55,382 after iteration 0 (61 minutes on 12 threads, peak 41.1 GB), cut there; sign-off finds 2,173 shorts and 23 of 25 deck items failing. Run 12: 55,951, 10,834, 8,586 and 2,486 after iterations 0 to 3, 136 shorts | runs 13 and 12, `signoff run` |
-| setup and hold on extracted wires | not negative | setup +0.8 ps at SS; hold +1.6 ps at SS, +1.1 ps at TT, +0.3 ps at FF in both modes (run 12: hold -12.1 ps from `scan_in[21]`) | run 13, `signoff run` on the cut route |
-| gate-level bench on the final netlist | all pass | 12 of 12, and 12 of 12 on the synthesized netlist (24 items) | run 13, `signoff run` |
+| setup and hold after the clock tree | not negative | setup -8.38 ps (TNS -13.5 ps), hold +9.63 ps, after one round of hold repair; run 13: -6.16 ps and +9.49 ps | run 14 |
+| global-route overflow | none | 0 on every layer, 33.9% of the capacity used | runs 13 and 14 |
+| setup and hold at global route | not negative | setup -1.50 ps (one endpoint), hold +10.01 ps, no slew or capacitance miss on the placement estimate (run 13: -1.42 ps and +10.01 ps) | run 14 |
+| detailed routing | no DRC violation | run 14: 56,689 after iteration 0 (72.6 minutes on 12 threads, peak 41.0 GB), cut there; sign-off finds 2,181 shorts, 39 of 43 routing items and 18 of 21 deck items failing. Run 12: 55,951, 10,834, 8,586 and 2,486 after iterations 0 to 3, 136 shorts | runs 14 and 12, `signoff run` |
+| setup and hold on extracted wires | not negative | setup +0.95 ps at SS, hold +5.11 ps, with the final stage of this commit (`signoff run --only slack`); the record run, with the SDC read before extraction in the final stage: hold -2.94 ps at FF on `ing_tdata[10]` (run 13: setup +0.8 ps, hold +0.3 ps) | run 14 |
+| gate-level bench on the final netlist | all pass | 12 of 12, and 12 of 12 on the synthesized netlist (24 items) | run 14, `signoff run` |
 | gate-level bench on the clock-tree netlist | all pass | 24 of 24 (12 runs on each netlist) | run 12, `signoff run --only rtl,equiv,gatesim` on `4_1_cts.odb` |
-| equivalence and RTL match | pass | pass on run 13's final netlist, with 6 of 82,340 compare points on 20,000 random cycles (run 7 failed on 7 macro clock pins and 4,691 registers) | run 13, `signoff run` |
-| macro clock pins on their own clock's tree | 12 of 12 | 5 of 12 (run 7), 12 of 12 (runs 8 to 13) | `make check-macro-clocks` |
-| power and IR drop on the workload | IR drop at most 3% a rail | 107.5 mW; 2.17% (15.2 mV) on VDD and 1.94% (13.5 mV) on VSS with 14 M9 pin shapes a rail (run 12: 3.67% and 3.71%); estimates, typical-only SRAM views | run 13, `signoff run` |
-| slew at SS | at most 0.32 ns | 3 pins over, worst 0.396 ns, and 2 at FF, on 154 um nets between repeaters (run 12: 114 at SS, worst 0.398 ns; run 7: 4,773) | run 13, `signoff run` |
-| clock slew at TT | at most 60 ps | none over, with the clock ECO after the tree (run 12: 10 of 27,004, worst 72.5 ps; run 7: 34) | run 13, `signoff run` |
-| setup after the threshold-voltage ECO | not negative | +0.76 ps from -43.53 ps with 165 swaps, in the final stage's timing; +0.8 ps in sign-off | run 13, `flow/final.tcl` |
-| synchronizers and crossings | sign-off's rules | pass: each synchronizer's first stage drives only its second stage, which follows it in the chain (run 12: one fed a scan lockup) | run 13, `signoff run` |
-| signal layers | M1 to M7 | M2 to M7 set for routing estimates | runs 4 to 13 |
+| equivalence and RTL match | pass | pass on run 14's final netlist: 701 of 701 outputs and 26,797 of 26,797 registers' next states proved equal to the synthesized netlist | run 14, `signoff run` |
+| macro clock pins on their own clock's tree | 12 of 12 | 5 of 12 (run 7), 12 of 12 (runs 8 to 14) | `make check-macro-clocks` |
+| power and IR drop on the workload | IR drop at most 3% a rail | 108.3 mW; IR drop passes, 2.18% (15.2 mV) on the worse rail with 14 M9 pin shapes a rail (run 12: 3.67% and 3.71%); estimates, typical-only SRAM views | run 14, `signoff run` |
+| slew at SS | at most 0.32 ns | none over at SS or FF, with repeaters at most 100 um apart (run 13: 3 pins over, worst 0.396 ns; run 12: 114; run 7: 4,773) | run 14, `signoff run` |
+| clock slew at TT | at most 60 ps | 2 of 27,002 pins at 60.663 ps (run 13: none over, with the same clock ECO after the tree; run 12: 10, worst 72.5 ps) | run 14, `signoff run` |
+| setup after the threshold-voltage ECO | not negative | +0.95 ps from -34.53 ps with 305 swaps, hold +5.11 ps, in the final stage's timing and in sign-off's | run 14, `flow/final.tcl` |
+| synchronizers and crossings | sign-off's rules | pass: each synchronizer's first stage drives only its second stage, which follows it in the chain (run 12: one fed a scan lockup) | runs 13 and 14, `signoff run` |
+| signal layers | M1 to M7 | M2 to M7 set for routing estimates | runs 4 to 14 |
 
-Bench figures come from the commit that carries this README unless a row names another. Run 7 is commit 6c5a0ca (its final stage 2009d64 and the commit after it; its whole sign-off run with the configuration of 7cafbed), run 9 commit 1ad9958, run 11 commit 56627e0, and run 12 commit efbe80d to placement and commit 10759e4 from the tree on, with its second routing attempt from commit 1400c67, and its final stage, GDS, views and whole `signoff run` from commit cf1cf32's flow and configuration with `make route-cut` on the route cut after iteration 3 ([runs/runs.rst](runs/runs.rst)). Run 13 is run 12's netlist and floorplan (commit efbe80d) with the flow of commit 7f75c30 from the power grid to the route and the final stage of commit 6623363, its route cut after iteration 0 (`ROUTE_CUT_FROM` on the router's snapshot), and its whole `signoff run --record` with the configuration and pending list of commit 5d4c744. The decoder count is 3 (nine SRAMs): no decoder count brings the design near 50,000 cells, and the combiner, not the decoders, sets the sustained rate.
+Bench figures come from the commit that carries this README unless a row names another. Run 7 is commit 6c5a0ca (its final stage 2009d64 and the commit after it; its whole sign-off run with the configuration of 7cafbed), run 9 commit 1ad9958, run 11 commit 56627e0, and run 12 commit efbe80d to placement and commit 10759e4 from the tree on, with its second routing attempt from commit 1400c67, and its final stage, GDS, views and whole `signoff run` from commit cf1cf32's flow and configuration with `make route-cut` on the route cut after iteration 3 ([runs/runs.rst](runs/runs.rst)). Run 13 is run 12's netlist and floorplan (commit efbe80d) with the flow of commit 7f75c30 from the power grid to the route and the final stage of commit 6623363, its route cut after iteration 0 (`ROUTE_CUT_FROM` on the router's snapshot), and its whole `signoff run --record` with the configuration and pending list of commit 5d4c744. Run 14 is run 12's netlist and floorplan with the flow of commit c1b77a9 from placement to the route, its route cut after iteration 0, the final stage of commit c032890 for its whole `signoff run --record` (pending list of commit c6a3b93), and the final stage of commit 1d99030 for the database after it, judged by `signoff run --only slack`. The decoder count is 3 (nine SRAMs): no decoder count brings the design near 50,000 cells, and the combiner, not the decoders, sets the sustained rate.
 
 ### RTL freeze
 
@@ -60,25 +60,25 @@ The RTL was frozen at commit 6603e9f, and is open again for the size, the route 
 
 ### Closed
 
-Specification and review table, reference model and case generator, full RTL, self-checking testbench with twelve runs, coverage in CI, constraints for both modes and the flow's own SDC, the kit script, and the flow through placement with its CI gate and floorplan check (the trial-netlist milestone). Scan stitching with lockup latches, the scan shift simulation and chain check, the SLVT and unknown-state checks, the clock tree with the macro clock pins on the register tree, the SDC read again after the tree, repair at both corners, and the clock report (`make clock-report`). Hold repair in rounds with the HB delay cells (run 6). Every stage to a final database and GDS, the hand-off views, the own checks on the final database and a whole `signoff run` that ran to the end (run 7), with each miss listed (the first full pass). The macro clock check with its self-test in CI. Flat synthesis within sign-off's size check, with cell counts and the layout picture by unit (`make cell-counts`, `scripts/layout_picture.py`). The EHT multiple-RU codes in the RU map, except 2x996+484, with cases for the large MRUs. Every register read by AHB in the first cycle after each reset ends. The withdrawn-shape check with its self-test in CI, and the macro places of the rebank note written from the database (`make macro-table`). The cell budgets of the combiner, decoders, RU map and soft-bit buffer, with the combiner and decoder reworks and their reviews. The chains stitched again by clock leaf after the tree. The hand-off views with the SDC of both modes, each read back by the tool that uses it (`make views-check`, with a self-test on broken copies; all pass on run 12's views), and integration notes with pins, grid, resets, chains and views.
+Specification and review table, reference model and case generator, full RTL, self-checking testbench with twelve runs, coverage in CI, constraints for both modes and the flow's own SDC, the kit script, and the flow through placement with its CI gate and floorplan check (the trial-netlist milestone). Scan stitching with lockup latches, the scan shift simulation and chain check, the SLVT and unknown-state checks, the clock tree with the macro clock pins on the register tree, the SDC read again after the tree, repair at both corners, and the clock report (`make clock-report`). Hold repair in rounds with the HB delay cells (run 6). Every stage to a final database and GDS, the hand-off views, the own checks on the final database and a whole `signoff run` that ran to the end (run 7), with each miss listed (the first full pass). The macro clock check with its self-test in CI. Flat synthesis within sign-off's size check, with cell counts and the layout picture by unit (`make cell-counts`, `scripts/layout_picture.py`). The EHT multiple-RU codes in the RU map, except 2x996+484, with cases for the large MRUs. Every register read by AHB in the first cycle after each reset ends. The withdrawn-shape check with its self-test in CI, and the macro places of the rebank note written from the database (`make macro-table`). The cell budgets of the combiner, decoders, RU map and soft-bit buffer, with the combiner and decoder reworks and their reviews. The chains stitched again by clock leaf after the tree. The hand-off views with the SDC of both modes, each read back by the tool that uses it (`make views-check`, with a self-test on broken copies; all pass on run 14's views), and integration notes with pins, grid, resets, chains and views. Slew on extracted wires, static IR drop, the crossings and a GDS that holds every database wire, with the router's patches kept in the final database (run 14).
 
 ### Open
 
 Each is listed in [signoff/pending](signoff/pending) or below.
 
-- Run 13's whole `signoff run` stays open in routing, drc and lvs (a route cut after iteration 0) and electrical (3 slew pins), each with its figure and cause in [signoff/pending](signoff/pending) and [runs/run13_signoff.rst](runs/run13_signoff.rst). Its `--record` verdict is FAIL only because the rows of slack, clocks, ir and crossings had nothing left to excuse; those rows are removed on this commit.
-- Run 12's route was cut after the router's fourth iteration. A continuation from its database (`DRT_FROM=build/flow/5_2_route_drt.odb make route-more`) stopped 15 minutes into its first iteration with DRT-1231 (no access point on the D pin of `u_softbuf.dispatch.tail.g_entry[23].value[1]`), although every signal pin of that database holds a preferred access point. The router, given a routed database, reads the global-route guides again, runs track assignment and starts again at iteration 0 with the database's wires as initial routing, so a snapshot saves none of the iterations before it, and the stop comes from a pin that an existing wire touches outside its access points ([runs/run12_signoff.rst](runs/run12_signoff.rst)). A route therefore has to run from the global route to the end in one go, more than five hours at this size. `make route-cut` takes a cut route on to the final stage as it stands.
-- Detailed routing has not converged on any run. The router's first iteration took about 90 minutes and 42 to 48 GB on runs 7 to 9, and 58 to 64 minutes and 41 to 46 GB on run 12, and left 28,000 to 56,000 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3. On run 12 the count fell to 8,586 after iteration 2 and 2,486 after iteration 3, with M3 spacing (550) and end-of-line keep-out on M2 to M4 (171, 168, 200) the most. Each of the first three iterations takes one to one and a half hours at this size. No antenna repair was run on a routed database. Run 13's iteration 0 took 61 minutes and 41.1 GB on 12 threads and left 55,382.
+- Run 14's whole `signoff run` stays open in routing, drc and lvs (a route cut after iteration 0) and in clock slew (2 pins 0.66 ps over at TT), each with its figure and cause in [signoff/pending](signoff/pending) and [runs/run14_signoff.rst](runs/run14_signoff.rst). Its `--record` verdict is FAIL because of the port hold that the final stage of commit 1d99030 clears (hold +5.11 ps in `signoff run --only slack` on the same route), the two clock pins, and the electrical row that had nothing left to excuse and is removed on this commit.
+- Run 12's route was cut after the router's fourth iteration. A continuation from its database (`make route-more`) stopped 15 minutes into its first iteration with DRT-1231 (no access point on the D pin of `u_softbuf.dispatch.tail.g_entry[23].value[1]`). The router keeps a routed database's wires, runs pin access and track assignment again, and spends its first three iterations checking them. `make route-steps` (`flow/route_steps.tcl`) continues instead in the router's single-step mode from the stored access points, with one check pass and then repair steps; on the platform's example design it ended clean from every snapshot in about half the time of `route-more`, but the router writes its wires only at the end, so a run stopped early keeps nothing ([runs/route_steps.rst](runs/route_steps.rst)). It has not been run on the design, so whether its check pass fits a session at this size and avoids DRT-1231 is not known. A route from the start takes more than five hours here.
+- Detailed routing has not converged on any run. The router's first iteration took about 90 minutes and 42 to 48 GB on runs 7 to 9, 58 to 64 minutes and 41 to 46 GB on run 12, and left 28,000 to 56,000 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3. On run 12 the count fell to 8,586 after iteration 2 and 2,486 after iteration 3. Each of the first three iterations takes one to one and a half hours at this size. Run 14's iteration 0 took 72.6 minutes and 41.0 GB on 12 threads and left 56,689, and its iteration 1 was stopped at about 45% after 50 minutes. No antenna repair was run on a routed database.
 - The design is about twice its planned size: 106,975 synthesized cells against about 50,000. The derived budgets put the soft-bit buffer at about 33,000 cells (40,466), the RU map at about 12,100 (12,009), each decoder at about 11,560 (about 10,700) and the combiner at about 9,100 (9,877), since 64 queue states, 64 RU map contexts and the soft-bit store are kept in flip-flops. Moving the buffer's per-queue PPDU fields to one copy per radio is not exact, since nothing orders one radio's PPDUs across its content channels. The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes while the requirements' estimate is missed.
 - The combiner sets the sustained rate (2,311 steps per 1,000 cycles at MCS 3, 36% above the requirement). At the real rate, EHT-SIG MCS 15 is its worst case: the `paced` run now offers eight radios of it at their arrival times and the backlog stays at 0, but the combiner's own busy share there has not been measured (the design review's count is about 3,904 of every 4,000 cycles).
-- Hold on the routed wires passes in run 13 (+0.3 ps at FF, +1.6 ps at SS), with 25 ps more hold asked of the scan inputs in the flow's constraints, whose budget follows the mean clock arrival that the routed tree moves. Run 12 missed by 12.1 ps at SS on `scan_in[21]`, where its global route read +10 ps. The margin at the FF corner is small, and no hold repair has been run on routed wires, since it needs the router again.
+- Hold on the routed wires passes on run 14's route with the final stage of commit 1d99030 (+5.11 ps), which reads the SDC on the extracted wires and repairs hold up to 5 ps. The port budgets follow the mean clock arrival when the SDC is read, and read before the extraction they gave `ing_tdata[10]` a reference pin 11.6 ps later at FF than sign-off's, so the stage read that path's hold 8.6 ps better. With both corners loaded, the fast corner's reference still moves by 1.2 ps. The scan inputs keep 25 ps more hold in the flow's constraints. No hold repair has been run on routed wires beyond the threshold-voltage swaps.
 - The decision memories' write clocks hang from the nearest net of their own tree, since their write-data registers sit behind another clock gate; in run 12 their write data missed hold by up to 64.8 ps on 316 pins before repair, and one round of hold repair cleared it. A trial that hung them from the root of that tree instead (on run 12's placement, outside the build folder) gave 186 misses of up to 36.4 ps, but setup after the tree of -10.6 ps on the ingress port paths against -4.5 ps, so the routed run keeps run 12's rule.
 - The trace bus's first register stage is not along the north edge, as the specification's floorplan places it. In run 12 the placer put its 512 data flops at y = 2 to 87 um, beside the second stage near the south edge. That leaves the long run on the input ports' nets from the north edge, whose global-route guides lie mostly on M5 (85,205 um) and partly on M7 (38,160 um) and M3 (17,004 um). The stage-to-stage nets are short (about 19 um each). This is why M7 was only 9% used at global route. Timing passes at global route, but the M5 run crosses the macro field that the specification keeps for the decoders and buffer reads. `flow/trace_place.tcl` (`TRACE_PLACE=1`) places both stages under their pins along the edges before global placement. In trials on run 12's netlist the stage-to-stage path kept 770.7 ps of slack at placement, but the `core_clk` tree over the moved placement missed hold at the ingress ports by 23 to 42 ps after repair (24.2 ps at global route), so the flow leaves it off ([runs/trace_placement.rst](runs/trace_placement.rst)). The layers of the input nets come from `scripts/trace_layers.tcl` on run 12's global-route database.
-- Clock slew passes in run 13 with the clock ECO after the tree (`flow/clock_eco.tcl`, 31 BUFx12 at groups of tree loads over 52 ps at TT), where run 12, built without it, had 10 of 27,004 clock pins over 60 ps (worst 72.5 ps) and run 7 had 34 ([runs/clock_slew.rst](runs/clock_slew.rst)).
-- Slew on the routed wires: 3 pins over 0.32 ns at SS and 2 at FF in run 13 (114 and 85 in run 12), all at the end of a 154 um net between two BUFx3 repeaters on an input port's path down the east edge, which the placement stage's repair spaced 145 um apart and the global-route estimate passed. The final stage's swap of their drivers to SLVT gains only 2 ps. The flow's wire estimate reads these nets' slew at about half of the extracted figure, and placement repair now keeps repeaters at most 100 um apart, which has not been routed yet.
-- Static IR drop passes in run 13: 2.17% on VDD and 1.94% on VSS (estimates, typical-only SRAM views), with M8 and M9 at 10.8 um (14 pin shapes a rail) and a via to the VSS rail under each macro, where run 12's grid gave 3.67% and 3.71% ([runs/ir_drop.rst](runs/ir_drop.rst)).
-- The crossings pass in run 13, with each synchronizer's first stage stitched right before its second stage (`flow/scan_order.tcl`, 3 pairs). In run 12 the request synchronizer's first stage fed a scan lockup latch besides its second stage.
-- Run 13's GDS misses 59 wires of its database (29 in run 12). In the two places read in run 12, the router ends a wire with a 3 nm segment of zero extension after a via, which the stream-out leaves out. The others were not read.
+- Clock slew at TT: 2 of 27,002 clock pins at 60.663 ps in run 14, against none over in run 13 with the same clock ECO after the tree at 52 ps (`flow/clock_eco.tcl`, [runs/clock_slew.rst](runs/clock_slew.rst)). The final stage judges slew at SS and FF only and repairs no clock net.
+- Slew on the routed wires passes at SS and FF in run 14, with placement repair keeping repeaters at most 100 um apart (983 more repeaters). Run 13 had 3 pins over at SS at the end of 154 um nets between repeaters, whose slew the flow's wire estimate reads at about half of the extracted figure.
+- Static IR drop passes in runs 13 and 14: 2.17% on VDD and 1.94% on VSS in run 13, 2.18% on the worse rail in run 14 (estimates, typical-only SRAM views), with M8 and M9 at 10.8 um (14 pin shapes a rail) and a via to the VSS rail under each macro, where run 12's grid gave 3.67% and 3.71% ([runs/ir_drop.rst](runs/ir_drop.rst)).
+- The crossings pass in runs 13 and 14, with each synchronizer's first stage stitched right before its second stage (`flow/scan_order.tcl`, 3 pairs). In run 12 the request synchronizer's first stage fed a scan lockup latch besides its second stage.
+- The GDS holds every wire of the database in run 14. Run 13's missed 59: the final stage wrote its database after the extraction, which rewrites every wire without the router's 252,222 patch rectangles, and the stream-out joined 3 nm end steps of the rewritten wires to their paths with zero extension. The final database is now written from the routed wires, and `flow/wire_ends.tcl` gives such an end the extension its metal already reaches, which on the router's own wires changed nothing ([runs/gds_wires.rst](runs/gds_wires.rst)).
 - The clock gates' enable pins hold many of the worst setup paths before repair (the soft-bit buffer's slot-list gates in runs 11 and 12).
 - EHT 2x996+484-tone MRU codes (256 to 303) are not resolved, since one subfield does not say which three 80 MHz subblocks the MRU spans: a content channel that uses one is reported as a lost common field. The other MRU codes are resolved from a public decoder's table, which gives a draft's layout; the published table was not checked (doc/formats.rst, EHT subfields).
 - Three mutants survive over all modules and two in control (27 of 30 and 18 of 20 caught, `make test` on commits ae27414 and ba1f1b5). `request_select[2]` stuck at 0 in the buffer's count logic, which came with the buffer rework, is now caught by the `latency` run, with cases on every content channel of two radios. The survivors change nothing that a port or register can see: the reset of `cfg_crc_records` (reloaded before `ing_tready` rises), the high record-queue macro's chip enable stuck at 1 (the slot it writes is overwritten before any read), `chosen_valid` stuck at 1 ahead of `pick_select` (read only with `pick_valid`), and two in the block-length logic of common blocks (`refresh_length` and `after_padding`, which no input reaches). Sign-off proved equivalent the case match of code 35 stuck at 1 in the MRU table (`sigx_rumap_mru`). Applied by hand to a copy of the RTL (code 35's item made to match every code that reaches it, so that the codes after it take its RUs), that mutant fails the `formats` run with 132 errors in `ru_size` and `ru_index` while the other runs pass, so the bench catches it and the verdict does not follow from the RTL. The proof itself was not examined.
@@ -116,6 +116,8 @@ make route final gds   # global and detailed routing, fill, final database, stre
 DRT_ITERATIONS=0 ANTENNA_ROUNDS=0 make route   # a first pass: the router's first iteration only
 DRT_ITERATIONS=2 ANTENNA_ROUNDS=0 make route; make route-more   # the route in two runs, with a database between them
 make route-cut     # a cut route (build/flow/5_2_route_drt.odb) as the routed database, with no more iterations
+DRT_FROM=build/flow/drt_iter0.odb DRT_STEPS=4 make route-steps   # a cut route carried on in the router's single-step mode
+make wire-ends     # the final stage's wire-end step alone, on a final database written without it
 ROUTE_CUT_FROM=build/flow/drt_iter0.odb make route-cut   # the snapshot of a route stopped after iteration 0 (run 13)
 make views         # hand-off views: GDS, LEF abstract, netlist, SDC, Liberty and SPEF at each corner
 make views-check   # each view read back by the tool that uses it
