@@ -1,7 +1,7 @@
 Route continuation in single-step mode
 ======================================
 
-The design needs more than five hours of detailed routing, so a route has to be carried from one run of the flow to the next. ``make route-steps`` (``flow/route_steps.tcl``, commit 7b6644f) continues a cut route in the router's single-step mode: it loads ``DRT_FROM``, runs one check step over every tile and then repair steps that rip up nets only around known violations, with the arguments of the default schedule's repair iterations. This record gives what the router does with a routed database, the trials on the platform's example design and the limits found. The stage has not been run on the design.
+The design needs more than five hours of detailed routing, so a route has to be carried from one run of the flow to the next. ``make route-steps`` (``flow/route_steps.tcl``, commit 7b6644f) continues a cut route in the router's single-step mode: it loads ``DRT_FROM``, runs one check step over every tile and then repair steps that rip up nets only around known violations, with the arguments of the default schedule's repair iterations. This record gives what the router does with a routed database, the trials on the platform's example design and the limits found. On the design its check pass stopped with DRT-1231 in both runs (last section).
 
 What the router does with a routed database
 -------------------------------------------
@@ -276,9 +276,28 @@ A second single-step run in the same process did not work. After ``drt::step_end
 Not tried
 ---------
 
-Only ``gcd`` is installed among the platform's asap7 designs here, so nothing larger was run. How long the check pass takes at 107,000 cells, the memory it needs, and whether DRT-1231 is raised in it are not known. Run 12's plain continuation raised DRT-1231 in its iteration 0, which is such a pass, and had reached 20% after 10 minutes on 12 threads. Whether the stored access points of ``-no_pin_access`` avoid the error was not tested. The near-violation rows, the clip-size growth that the plain schedule applies after congested iterations, and the antenna rounds (no route here had an antenna violation) were not exercised.
+Only ``gcd`` is installed among the platform's asap7 designs here, so nothing larger was run. The runs on the design are in the next section. The near-violation rows, the clip-size growth that the plain schedule applies after congested iterations, and the antenna rounds (no route here had an antenna violation) were not exercised.
 
 Use on the design
 -----------------
 
-Against ``make route-more``, the stage saves pin access and two of the three check passes, so each run carries one full pass over the route before any repair. If the pass runs at run 12's pace, about 50 minutes on 12 threads, a continuation would save about 100 minutes over ``make route-more`` but still spend 50 minutes of each run on checking. A run must end at ``drt::step_end`` to keep anything, so ``DRT_STEPS`` has to be chosen from the time per step of the previous run, whereas ``make route-more`` leaves a database after every iteration. The stage can therefore carry the route over several runs only if the check pass is well inside a run and does not stop at DRT-1231, and neither was measured here.
+Against ``make route-more``, the stage saves pin access and two of the three check passes, so each run carries one full pass over the route before any repair. If the pass runs at run 12's pace, about 50 minutes on 12 threads, a continuation would save about 100 minutes over ``make route-more`` but still spend 50 minutes of each run on checking. A run must end at ``drt::step_end`` to keep anything, so ``DRT_STEPS`` has to be chosen from the time per step of the previous run, whereas ``make route-more`` leaves a database after every iteration. The stage can therefore carry the route over several runs only if the check pass is well inside a run and does not stop at DRT-1231, and on the design it did stop at DRT-1231 (below).
+
+On the design
+-------------
+
+The stage of commit 7b6644f was run on run 14's iteration-0 snapshot (56,689 violations), on 14 threads with jemalloc, outside the build folder, with ``DRT_STEPS=1`` and ``ANTENNA_ROUNDS=0``. Pin access was skipped and track assignment took 23 s. The check step then stopped after 12.8 minutes in all, at between 20% and 30% of the tiles, with DRT-1231 on 8 pins (SI and D pins of flops in the combiner ring, the soft-bit buffer's queue state, the registers, the trace stage and a decoder's path metrics). Its memory reached 35.4 GB at 20% and 42.7 GB at the peak. The stored access points of ``-no_pin_access`` therefore do not avoid the error.
+
+The cure in the sign-off tool's help on closing was then tried: the wires of the 8 nets on those pins were destroyed (``odb::dbWire_destroy``, in a script outside the repository) and the stage run again from that database. It passed 20% after 9 minutes with no error and counted 23,955 violations by 30%, and 4 other pins raised DRT-1231 between 30% and 50%:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_softbuf.fill.queue_state.g_entry\[55\].value\[5\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_softbuf.fill.queue_state.g_entry\[53\].value\[19\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_regs.u_core.settle_count\[4\]$_SDFFE_PP1P_/D does not have access point
+   [ERROR DRT-1231] Pin g_decoder\[1\].u_viterbi.u_acs.metric\[619\]$_DFF_P_/SI does not have access point
+
+The second run stopped when half of the tiles were done, after 22.2 minutes in the check step (24.9 minutes in all, peak 43.3 GB), with those 4 pins named. At that rate the whole check pass would take about 45 minutes on 14 threads, but no run got through it.
+
+Each pass over the tiles raises the error on pins that the previous pass had not reached, so clearing the named nets one run at a time takes several runs of 10 to 25 minutes. The error comes from a tile that holds a pin whose wire reaches it while none of its access points lies in the tile. Clearing, before the first pass, every net with a pin that its wire touches away from its access points would need that test written against the database, which has not been done.
+

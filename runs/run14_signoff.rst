@@ -131,4 +131,4 @@ Both final databases pass every own check: scan chains 0 misses (32 chains of 83
 Not run
 -------
 
-No router iteration after iteration 0 was kept, so every routing, drc and lvs figure rests on a route that has not converged. The single-step continuation (``make route-steps``, :doc:`route_steps`) was not run on the design. The whole sign-off was not run on the database of commit 1d99030, only its slack check.
+No router iteration after iteration 0 was kept, so every routing, drc and lvs figure rests on a route that has not converged. The single-step continuation (``make route-steps``, :doc:`route_steps`) was run twice from run 14's iteration-0 snapshot after sign-off, and both runs stopped in the check pass with DRT-1231. The whole sign-off was not run on the database of commit 1d99030, only its slack check.

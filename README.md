@@ -67,7 +67,7 @@ Specification and review table, reference model and case generator, full RTL, se
 Each is listed in [signoff/pending](signoff/pending) or below.
 
 - Run 14's whole `signoff run` stays open in routing, drc and lvs (a route cut after iteration 0) and in clock slew (2 pins 0.66 ps over at TT), each with its figure and cause in [signoff/pending](signoff/pending) and [runs/run14_signoff.rst](runs/run14_signoff.rst). Its `--record` verdict is FAIL because of the port hold that the final stage of commit 1d99030 clears (hold +5.11 ps in `signoff run --only slack` on the same route), the two clock pins, and the electrical row that had nothing left to excuse and is removed on this commit.
-- Run 12's route was cut after the router's fourth iteration. A continuation from its database (`make route-more`) stopped 15 minutes into its first iteration with DRT-1231 (no access point on the D pin of `u_softbuf.dispatch.tail.g_entry[23].value[1]`). The router keeps a routed database's wires, runs pin access and track assignment again, and spends its first three iterations checking them. `make route-steps` (`flow/route_steps.tcl`) continues instead in the router's single-step mode from the stored access points, with one check pass and then repair steps; on the platform's example design it ended clean from every snapshot in about half the time of `route-more`, but the router writes its wires only at the end, so a run stopped early keeps nothing ([runs/route_steps.rst](runs/route_steps.rst)). It has not been run on the design, so whether its check pass fits a session at this size and avoids DRT-1231 is not known. A route from the start takes more than five hours here.
+- Run 12's route was cut after the router's fourth iteration. A continuation from its database (`make route-more`) stopped 15 minutes into its first iteration with DRT-1231 (no access point on the D pin of `u_softbuf.dispatch.tail.g_entry[23].value[1]`). The router keeps a routed database's wires, runs pin access and track assignment again, and spends its first three iterations checking them. `make route-steps` (`flow/route_steps.tcl`) continues instead in the router's single-step mode from the stored access points, with one check pass and then repair steps; on the platform's example design it ended clean from every snapshot in about half the time of `route-more`, but the router writes its wires only at the end, so a run stopped early keeps nothing ([runs/route_steps.rst](runs/route_steps.rst)). On the design, from run 14's iteration-0 snapshot on 14 threads, its check pass stopped with DRT-1231 on 8 flop pins after 12.8 minutes, and again on 4 other pins halfway through (22 minutes, 43.3 GB) once the wires of the first 8 nets were destroyed, as the sign-off tool's help on closing advises. A route from the start takes more than five hours here.
 - Detailed routing has not converged on any run. The router's first iteration took about 90 minutes and 42 to 48 GB on runs 7 to 9, 58 to 64 minutes and 41 to 46 GB on run 12, and left 28,000 to 56,000 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3. On run 12 the count fell to 8,586 after iteration 2 and 2,486 after iteration 3. Each of the first three iterations takes one to one and a half hours at this size. Run 14's iteration 0 took 72.6 minutes and 41.0 GB on 12 threads and left 56,689, and its iteration 1 was stopped at about 45% after 50 minutes. No antenna repair was run on a routed database.
 - The design is about twice its planned size: 106,975 synthesized cells against about 50,000. The derived budgets put the soft-bit buffer at about 33,000 cells (40,466), the RU map at about 12,100 (12,009), each decoder at about 11,560 (about 10,700) and the combiner at about 9,100 (9,877), since 64 queue states, 64 RU map contexts and the soft-bit store are kept in flip-flops. Moving the buffer's per-queue PPDU fields to one copy per radio is not exact, since nothing orders one radio's PPDUs across its content channels. The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes while the requirements' estimate is missed.
 - The combiner sets the sustained rate (2,311 steps per 1,000 cycles at MCS 3, 36% above the requirement). At the real rate, EHT-SIG MCS 15 is its worst case: the `paced` run now offers eight radios of it at their arrival times and the backlog stays at 0, but the combiner's own busy share there has not been measured (the design review's count is about 3,904 of every 4,000 cycles).
