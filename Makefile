@@ -108,9 +108,13 @@ route-more:
 	DRT_FROM=$(BUILD)/5_2_route_cut.odb LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route_more.log
 
 # carries a cut route on in the router's single-step mode (runs/route_steps.rst): DRT_FROM as for route-more,
-# DRT_STEPS repair steps at most, DRT_FIRST the default schedule's row to start from
+# DRT_STEPS repair steps at most, DRT_FIRST the default schedule's row to start from, DRT_MINUTES a time
+# budget; the wires of nets that reach a pin away from its access points are destroyed first (flow/off_access.py)
 route-steps:
 	if [ -n "$(DRT_FROM)" ]; then cp $(DRT_FROM) $(BUILD)/5_2_route_cut.odb; else cp $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_cut.odb; fi
+	mkdir -p $(BUILD)/reports $(LOGS)
+	/usr/bin/time -f 'stage: %e s, %M kB peak' openroad -python -exit flow/off_access.py $(BUILD)/5_2_route_cut.odb \
+	    $(BUILD)/reports/5_2_off_access.txt $(BUILD)/5_2_route_cut.odb 2>&1 | tee $(LOGS)/5_2_off_access.log
 	DRT_FROM=$(BUILD)/5_2_route_cut.odb LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/route_steps.tcl 2>&1 | tee $(LOGS)/5_2_route_steps.log
 
 # the route as a cut run left it, for the stages after it, when the route cannot end in the time there is

@@ -6,6 +6,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set steps [expr {[info exists ::env(DRT_STEPS)] ? $::env(DRT_STEPS) : 20}]
 set first_row [expr {[info exists ::env(DRT_FIRST)] ? $::env(DRT_FIRST) : 3}]
 set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
+# DRT_MINUTES: no repair step starts that would be expected to end later than this many minutes
+# after the stage started, judged by the longest step so far, so that the route reaches
+# drt::step_end and is written (0: no limit)
+set minutes [expr {[info exists ::env(DRT_MINUTES)] ? $::env(DRT_MINUTES) : 0}]
+set started [clock seconds]
 file mkdir build/flow/reports
 
 # repair rows of the default schedule (route shape cost 8, marker cost 32): row, size, offset,
@@ -50,13 +55,22 @@ puts "route_steps: check step, $violations violations"
 
 # repair steps, ripup mode 0
 set done 0
+set longest 0
 while {$done < $steps && $violations != 0} {
+    if {$minutes > 0 && [clock seconds] + $longest > $started + 60 * $minutes} {
+        puts "route_steps: stopped before step [expr {$done + 1}], since the longest step so far\
+            ($longest s) would end after DRT_MINUTES ($minutes)"
+        break
+    }
     set row [lindex $rows [expr {min($done, [llength $rows] - 1)}]]
     lassign $row index size offset maze drc_cost marker_cost fixed_cost decay
+    set step_start [clock seconds]
     drt::step_dr $size $offset $maze $drc_cost $marker_cost $fixed_cost $decay 0 0
+    set longest [expr {max($longest, [clock seconds] - $step_start)}]
     set violations [drt::detailed_route_num_drvs]
     incr done
-    puts "route_steps: step $done (schedule row $index), $violations violations"
+    puts "route_steps: step $done (schedule row $index), $violations violations,\
+        [expr {[clock seconds] - $step_start}] s, [expr {([clock seconds] - $started) / 60}] min in all"
 }
 
 # The router writes its wires to the database only here, so no step before it can leave a snapshot,
