@@ -143,10 +143,10 @@ proc eco_net_worst_slew {net} {
     return $worst
 }
 
-proc eco_slew_violators {} {
+proc eco_slew_violators {args} {
     set file [file join [pwd] build/flow/reports/eco_slew_scan.rpt]
     file mkdir [file dirname $file]
-    report_check_types -max_slew -violators > $file
+    report_check_types -max_slew -violators {*}$args > $file
     set pins {}
     set in [open $file]
     while {[gets $in line] >= 0} {
@@ -210,6 +210,132 @@ proc eco_slew {rounds} {
         if {$count == 0} {
             break
         }
+    }
+    return $swapped
+}
+
+# clock pin slew at the typical corner, which sign-off holds to 60 ps on every register clock pin: with a
+# slew limit of `target` (ps, the libraries' unit) set on the design, the register clock pins over it at
+# the typical scene are read, and the driver of each clock net with such a pin goes one step faster.
+# (A limit set with -clock_path on the clocks did not reach the register clock pins here.) A swap is
+# kept only if the worst typical slew of that net's pins falls and the registers on the net keep their
+# setup and hold margins, or lose no slack where they were short already. The limit is set back to
+# 10,000 ps afterwards, above every library limit, and the slew violation count is compared with the
+# one from before, so that later reports are the libraries'.
+proc eco_pin_typical_slew {pin} {
+    sta::redirect_string_begin
+    report_slews -scenes typical -digits 5 $pin
+    set text [sta::redirect_string_end]
+    set worst 0.0
+    foreach line [split $text \n] {
+        foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $line] {
+            if {$value > $worst} {
+                set worst $value
+            }
+        }
+    }
+    return $worst
+}
+
+proc eco_net_typical_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set slew [eco_pin_typical_slew $pin]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+proc eco_net_sink_slack {net side} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set slack [eco_inst_slack [get_cells -of_objects $pin] $side]
+        if {$slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc eco_clock_slew_violators {clock_pins} {
+    set pins {}
+    foreach name [eco_slew_violators -scenes typical] {
+        if {[dict exists $clock_pins $name]} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
+proc eco_clock_slew {target rounds} {
+    set count_before [sta::max_slew_violation_count]
+    set clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        dict set clock_pins [get_full_name $pin] 1
+    }
+    set_max_transition $target [current_design]
+    set swapped 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set pins [eco_clock_slew_violators $clock_pins]
+        if {[llength $pins] == 0} {
+            break
+        }
+        set drivers {}
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+            }
+        }
+        set count 0
+        dict for {inst_name net_name} $drivers {
+            set inst [get_cells $inst_name]
+            set net [get_nets $net_name]
+            set master [get_property $inst ref_name]
+            set twin [eco_twin $master 1]
+            if {$twin eq ""} {
+                puts "eco_clock_slew: $inst_name ($master) drives $net_name and has no faster twin"
+                continue
+            }
+            set slew_before [eco_net_typical_slew $net]
+            set setup_before [eco_net_sink_slack $net max]
+            set hold_before [eco_net_sink_slack $net min]
+            replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+            set slew_after [eco_net_typical_slew $net]
+            set setup_after [eco_net_sink_slack $net max]
+            set hold_after [eco_net_sink_slack $net min]
+            puts "eco_clock_slew: $inst_name $master to $twin, typical slew $slew_before to $slew_after,\
+                setup $setup_before to $setup_after, hold $hold_before to $hold_after"
+            if {$slew_after < $slew_before
+                && ($setup_after >= $::eco_setup_margin || $setup_after >= $setup_before)
+                && ($hold_after >= $::eco_hold_margin || $hold_after >= $hold_before)} {
+                incr count
+            } else {
+                replace_cell $inst [lindex [get_lib_cells */$master] 0]
+            }
+        }
+        incr swapped $count
+        puts "eco_clock_slew round $round: [llength $pins] register clock pins over $target ps at the\
+            typical corner on [dict size $drivers] nets, $count drivers swapped"
+        if {$count == 0} {
+            break
+        }
+    }
+    set left [llength [eco_clock_slew_violators $clock_pins]]
+    puts "eco_clock_slew: $left register clock pins over $target ps at the typical corner after $swapped swaps"
+    set_max_transition 10000 [current_design]
+    set count_after [sta::max_slew_violation_count]
+    if {$count_after != $count_before} {
+        error "eco_clock_slew: $count_after slew violations after the limit was set back, $count_before before"
     }
     return $swapped
 }

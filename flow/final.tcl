@@ -1,4 +1,6 @@
 read_db build/flow/5_2_route.odb
+# the typical corner is read for the clock pin slew that sign-off checks there (eco_clock_slew below)
+set lib_corners {slow fast typical}
 source flow/read_libs.tcl
 
 # filler and decap in the gaps, in each threshold flavor, since the filler must match its neighbours' implant (DPL-0050)
@@ -33,6 +35,7 @@ file copy -force build/flow/6_final_slow.spef build/flow/6_final_fast.spef
 # 57 ps worse than sign-off did (-66.9 against -9.6 ps)
 read_spef -corner slow build/flow/6_final_slow.spef
 read_spef -corner fast build/flow/6_final_fast.spef
+read_spef -corner typical build/flow/6_final_slow.spef
 # the port budgets follow the mean clock arrival at the time the SDC is read, so it is read on the
 # extracted wires: read before extraction, it gave run 14's ing_tdata[10] a reference pin 12 ps later
 # at FF than sign-off's, and hold 8.6 ps better (+8.65 ps against -2.94 ps)
@@ -56,6 +59,12 @@ eco_vt max 2
 # up to 5 ps
 dict set ::eco_target min 5.0
 eco_vt min 3
+# sign-off holds register clock pins to 60 ps at the typical corner, and no clock repair runs after the
+# tree: run 14 kept 2 pins at 60.663 ps there (this stage reads the same 60.663 ps on the same database),
+# driven by an LVT BUFx12 leaf buffer. Drivers of clock nets with a pin over 57 ps go one flavor faster:
+# on run 14's final database this took that net from 60.663 to 59.401 ps with 2 swaps (setup and hold as
+# they were), and left 3 pins over 57 ps, whose driver was then SLVT already.
+eco_clock_slew 57 3
 
 # masters changed by the ECO; it adds and removes no instance
 set swaps [open build/flow/6_final_swaps.txt w]
