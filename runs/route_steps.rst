@@ -301,3 +301,56 @@ The second run stopped when half of the tiles were done, after 22.2 minutes in t
 
 Each pass over the tiles raises the error on pins that the previous pass had not reached, so clearing the named nets one run at a time takes several runs of 10 to 25 minutes. The error comes from a tile that holds a pin whose wire reaches it while none of its access points lies in the tile. Clearing, before the first pass, every net with a pin that its wire touches away from its access points would need that test written against the database, which has not been done.
 
+
+Clearing nets off their access points (run 15)
+----------------------------------------------
+
+The router raises DRT-1231 in a tile when one of a net's wire ends in the tile lies on a pin of that net, so that the pin joins the net's pins in that tile, while none of the pin's access points lies in the tile. A wire that reaches a pin at one of its access points cannot do that, since that access point is then in the tile too. ``flow/off_access.py`` therefore lists every net whose wire reaches one of its own instance pins at a point that is not one of that pin's access points, taken from every pin-access class of its master in the database, and destroys those nets' wires. ``make route-steps`` runs it on the copy of ``DRT_FROM`` before the router starts, so that the check step draws those nets again from their guides. Its report is ``build/flow/reports/5_2_off_access.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 14 36
+
+   * - database
+     - pin touches
+     - nets listed
+     - pins that had raised DRT-1231
+   * - gcd, fresh route (clean)
+     - 2,340
+     - 0
+     - none
+   * - run 12's route, cut after iteration 3
+     - 875,847
+     - 98
+     - 1 of 1 listed (the ``make route-more`` continuation of run 12)
+   * - run 14's iteration-0 snapshot
+     - 884,144
+     - 504
+     - 12 of 12 listed (both ``route-steps`` runs)
+
+Every reach that the test lists is on M2. It reads about 120,000 nets in 80 s and 0.5 GB. A wrong reading of the access points' frame would list nearly every pin, and the clean gcd route lists none. The test does not cover block pins.
+
+Run 15 continued run 12's route (cut after iteration 3, 2,486 violations in the router's count when it was cut) with commit ba25923's stage on 14 threads, ``DRT_STEPS=40`` and ``DRT_MINUTES=150``. ``DRT_MINUTES`` lets no repair step start that would be expected, from the longest step so far, to end after that many minutes, so that the run reaches ``drt::step_end`` and writes its route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - part
+     - minutes
+     - violations after it
+     - peak memory
+   * - test and clearing (98 nets)
+     - 1.4
+     - not counted
+     - 0.5 GB
+   * - check step, every tile in ripup mode 3
+     - 45.9
+     - 8,221
+     - 41.7 GB
+   * - repair step 1, schedule row 3
+     - 92.6
+     - 2,945
+     - 42.7 GB (the stage)
+
+No DRT-1231 was raised. The check step counts 8,221 on a route that the run which wrote it counted at 2,486, as the gcd trials showed on a smaller scale. The stage stopped before step 2, since at 139 minutes a second step as long as the first would have ended after its 150 minutes, and wrote its route: 1,302 metal spacing, 611 end-of-line keep-out, 552 shorts, 187 cut spacing, 115 end-of-line spacing, 16 cut shorts and 162 recheck markers in the router's report. No antenna violation was found on it. Each repair step over about 8,000 violations spread across the die visits most tiles, so a step takes about as long as a full iteration of a fresh route at this size; carrying the route on takes about 46 minutes of checking in each run before its first repair. Sign-off's counts on run 15's route, after the final stage, are in :doc:`run15_signoff`: 1,664 routing violations with 504 shorts, 47 deck errors and 184 LVS shorts, against 32,566 violations, 18 of 21 failing deck items and 2,181 LVS shorts on run 14's route cut after iteration 0.

@@ -132,3 +132,11 @@ Not run
 -------
 
 No router iteration after iteration 0 was kept, so every routing, drc and lvs figure rests on a route that has not converged. The single-step continuation (``make route-steps``, :doc:`route_steps`) was run twice from run 14's iteration-0 snapshot after sign-off, and both runs stopped in the check pass with DRT-1231. The whole sign-off was not run on the database of commit 1d99030, only its slack check.
+
+Clock slew at TT (final stage of commit 72abdbb)
+------------------------------------------------
+
+The record run found 2 of 27,002 register clock pins at 60.663 ps at TT, on the leaf net of ``u_rumap.u_context.g_entry[57].u_high_gate``, driven by an LVT BUFx12. The final stage of commit 72abdbb loads the typical corner too and, after its hold round, swaps the driver of each clock net with a register clock pin over 57 ps one flavor faster (``eco_clock_slew`` in ``flow/eco_vt.tcl``). A swap is kept only if the net's worst typical slew falls and the registers on the net keep their setup and hold margins. Its typical reading of that pin is sign-off's, 60.663 ps.
+
+Run again on run 14's route (4 threads, 12.8 minutes, 6.3 GB), the stage swapped that driver and one other to SLVT: the pin went to 59.401 ps, and 3 pins stayed over 57 ps on the net whose driver was then SLVT. It ended with 307 swaps, setup +0.95 ps and hold +5.11 ps. ``signoff run --only clocks,slack`` on the database it wrote passed clock slew in both modes and at every corner, and 36 of 36 slack items (setup +0.95 ps, hold +5.11 ps). It failed only the pending row for clock slew, which no longer excused anything, and that row is removed. The whole sign-off was not run on this database.
+

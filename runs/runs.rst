@@ -142,5 +142,14 @@ Every run of the flow that decided something, newest last. Slack is setup slack 
      - 0
      - 56,689 after iteration 0 (72.6 minutes on 12 threads, 41.0 GB), cut there; sign-off: 2,181 shorts, 39 of 43 routing items and 18 of 21 deck items failing
      - 28,542 um2 at global route, die 155.52 x 311.04 um
+   * - 15
+     - run 12's route (efbe80d, 10759e4, 1400c67) continued with ba25923, final stage 72abdbb
+     - one repair step on run 12's route, final database, GDS, views and a whole sign-off run
+     - +1.44 in sign-off
+     - 0
+     - -4.6 ps at FF in sign-off, one endpoint (``scan_in[21]``); -3.53 ps in the final stage
+     - 0 (run 12)
+     - 8,221 in the check step, 2,945 after one repair step (139.6 minutes on 14 threads, 42.7 GB); sign-off: 1,664 routing violations, 504 shorts, 184 LVS shorts, 7 of 10 deck items failing
+     - 28,384 um2 on the final database, die 155.52 x 311.04 um
 
-Slack of run 3 is after the clock tree, with propagated clocks and estimated wires; of runs 4 and 10, after placement with ideal clocks; of runs 5 to 9, at global route with propagated clocks and global-route wires. Records: :doc:`trial_placement` (run 1), :doc:`buffer_rework` (run 2), :doc:`first_pass` (run 3), :doc:`placement_fixes` (run 4), :doc:`full_rebuild` (run 5), :doc:`first_route` (run 6), :doc:`first_signoff` (run 7), :doc:`macro_clock_rebuild` (run 7's whole sign-off and run 8), :doc:`flat_synthesis` (runs 9 and 10), :doc:`leaf_order` (run 11), :doc:`reworked_units` and :doc:`run12_signoff` (run 12), :doc:`run13_signoff` (run 13), :doc:`run14_signoff` (run 14), with :doc:`gds_wires` and :doc:`route_steps`.
+Slack of run 3 is after the clock tree, with propagated clocks and estimated wires; of runs 4 and 10, after placement with ideal clocks; of runs 5 to 9, at global route with propagated clocks and global-route wires. Records: :doc:`trial_placement` (run 1), :doc:`buffer_rework` (run 2), :doc:`first_pass` (run 3), :doc:`placement_fixes` (run 4), :doc:`full_rebuild` (run 5), :doc:`first_route` (run 6), :doc:`first_signoff` (run 7), :doc:`macro_clock_rebuild` (run 7's whole sign-off and run 8), :doc:`flat_synthesis` (runs 9 and 10), :doc:`leaf_order` (run 11), :doc:`reworked_units` and :doc:`run12_signoff` (run 12), :doc:`run13_signoff` (run 13), :doc:`run14_signoff` (run 14), :doc:`run15_signoff` (run 15), with :doc:`gds_wires` and :doc:`route_steps`.

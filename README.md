@@ -4,13 +4,13 @@ sigx is the HE-SIG-B and EHT-SIG user-field extractor of a Wi-Fi 7 OFDMA protoco
 
 ![layout by unit](runs/layout_final.png)
 
-Run 14's final database (155.52 x 311.04 um, the flow of this commit on run 12's netlist), cells coloured by unit with darker shades for denser bins: soft-bit buffer orange, decoders green, teal and olive (0, 1, 2), combiner red, RU map pink, retire brown, records lilac, registers slate, trace cyan, parser yellow, ingress crimson. Macros are solid: soft-bit buffer banks blue, decision memories green, record queue purple; M8 and M9 power straps grey. A cell without a unit in its name takes the unit of the cells it drives (`scripts/units.py`). Run 12 at global route is [runs/layout_grt.png](runs/layout_grt.png), run 7's routed layout [runs/layout_route.png](runs/layout_route.png) and run 4's placed layout [runs/layout_place.png](runs/layout_place.png).
+Run 14's final database (155.52 x 311.04 um, run 12's netlist with the flow of commit c1b77a9 from placement and the final stage of commit c032890), cells coloured by unit with darker shades for denser bins: soft-bit buffer orange, decoders green, teal and olive (0, 1, 2), combiner red, RU map pink, retire brown, records lilac, registers slate, trace cyan, parser yellow, ingress crimson. Macros are solid: soft-bit buffer banks blue, decision memories green, record queue purple; M8 and M9 power straps grey. A cell without a unit in its name takes the unit of the cells it drives (`scripts/units.py`). Run 15's final database, the same die with run 12's placement and the route carried one repair step further, is [runs/layout_run15.png](runs/layout_run15.png) (`scripts/layout_picture.py`). Run 12 at global route is [runs/layout_grt.png](runs/layout_grt.png), run 7's routed layout [runs/layout_route.png](runs/layout_route.png) and run 4's placed layout [runs/layout_place.png](runs/layout_place.png).
 
 The specification is in [doc/](doc/specification.rst), with the port-level interface in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-Not signed off. Run 14, the current RTL and the flow of this commit, has a final database, GDS, views and a whole `signoff run --record` (figures in [runs/signoff.csv](runs/signoff.csv) and [runs/run14_signoff.rst](runs/run14_signoff.rst)), on a route cut after the router's iteration 0 with 56,689 violations, so that the final stage and sign-off fit in one session. Slew on extracted wires now passes at SS and FF, and the GDS holds every wire of the database, so their pending rows are removed. The record run missed hold at FF by 2.94 ps on three input-port endpoints. The final stage of this commit, which reads the SDC on the extracted wires, takes the same route to setup +0.95 ps and hold +5.11 ps in sign-off's slack check, and that database is the one that goes on; the whole sign-off was not run on it again. Also passing: bench, coverage, mutants, gatesim, equiv, rtl, power, static IR drop, crossings, size, placement, macros, grid, parasitics, corners, sdc and exceptions. Open are routing, drc and lvs (the cut route: 2,181 shorts), 2 clock pins 0.66 ps over the 60 ps slew limit at TT, and the size against the requirements' estimate, each in [signoff/pending](signoff/pending).
+Not signed off. Two routed databases stand, and neither passes. Run 15, the newest, carried run 12's route (cut after the router's iteration 3) one repair step further with `make route-steps`, which now first destroys the wires of the nets that reach a pin away from its access points, the cause of the DRT-1231 stops of every earlier continuation. Its whole `signoff run --record` ([runs/run15_signoff.rst](runs/run15_signoff.rst)) counts 1,664 routing violations with 504 shorts and no open net, 47 deck errors in 7 of 10 items and 184 LVS shorts, against 32,566, 18 of 21 items and 2,181 in run 14. Run 15 keeps run 12's placement, grid and scan order, so it misses slew at SS (77 pins), hold at one scan input (-4.6 ps at FF), static IR drop (3.67% and 3.71%) and the request synchronizer's order, each of which runs 13 and 14 fixed on a new placement, and clock slew at TT on one pin (70.98 ps) of a leaf net that run 12's router drew around a detour. Run 14 is the database whose timing, slew, IR drop and crossings pass, on a route cut after iteration 0 ([runs/run14_signoff.rst](runs/run14_signoff.rst)); [runs/signoff.csv](runs/signoff.csv) holds its record. The final stage of commit 72abdbb also swaps leaf clock drivers one flavor faster at the typical corner: on run 14's route it takes the two clock pins at TT from 60.663 to 59.401 ps, and `signoff run --only clocks,slack` on that database passes clock slew in both modes and all 36 slack items (setup +0.95 ps, hold +5.11 ps), so the clock slew row is removed from the pending list. Also passing on both: bench, coverage, mutants, power, parasitics, corners, macros, grid, sdc, exceptions and the own checks; gatesim, equivalence and size pass on run 14 and, run again with `--only`, on run 15. Open are routing, drc and lvs, and the size against the requirements' estimate, each in [signoff/pending](signoff/pending).
 
 Run 14 took run 12's synthesized netlist and floorplan (commit efbe80d) through placement with repeaters at most 100 um apart (commit c1b77a9), which cut the nets spanning more than 120 um from 435 to 23, and the flow of that commit to the route. Its final stage keeps the router's patches: the routed wires are written before the extraction, which rewrites them without patches, and the ECO's masters are applied to that copy (`flow/final_write.tcl`). On run 13's route that took M2 and M3 corner spacing in the deck from 427 and 2,073 to 3 and 6 and left no database wire missing from the GDS ([runs/gds_wires.rst](runs/gds_wires.rst)). The threshold-voltage ECO now ends with a setup round in which flops may change flavor too, and repairs hold up to 5 ps. Run 13's figures come from run 12's netlist with the flow of commit 7f75c30 ([runs/run13_signoff.rst](runs/run13_signoff.rst)), run 12's from commit ce7428a's flow on a route cut after four iterations ([runs/run12_signoff.rst](runs/run12_signoff.rst)).
 
@@ -39,20 +39,20 @@ After the tree, the chains are now stitched again by clock leaf, so that a scan 
 | setup and hold after the clock tree | not negative | setup -8.38 ps (TNS -13.5 ps), hold +9.63 ps, after one round of hold repair; run 13: -6.16 ps and +9.49 ps | run 14 |
 | global-route overflow | none | 0 on every layer, 33.9% of the capacity used | runs 13 and 14 |
 | setup and hold at global route | not negative | setup -1.50 ps (one endpoint), hold +10.01 ps, no slew or capacitance miss on the placement estimate (run 13: -1.42 ps and +10.01 ps) | run 14 |
-| detailed routing | no DRC violation | run 14: 56,689 after iteration 0 (72.6 minutes on 12 threads, peak 41.0 GB), cut there; sign-off finds 2,181 shorts, 39 of 43 routing items and 18 of 21 deck items failing. Run 12: 55,951, 10,834, 8,586 and 2,486 after iterations 0 to 3, 136 shorts | runs 14 and 12, `signoff run` |
-| setup and hold on extracted wires | not negative | setup +0.95 ps at SS, hold +5.11 ps, with the final stage of this commit (`signoff run --only slack`); the record run, with the SDC read before extraction in the final stage: hold -2.94 ps at FF on `ing_tdata[10]` (run 13: setup +0.8 ps, hold +0.3 ps) | run 14 |
+| detailed routing | no DRC violation | run 15: run 12's route (2,486 after iteration 3) read as 8,221 by the continuation's check step and 2,945 after one repair step (139.6 minutes on 14 threads, peak 42.7 GB); sign-off finds 1,664 violations with 504 shorts and no open net (33 of 37 routing items failing), 47 deck errors (7 of 10 items) and 184 LVS shorts. Run 14: 56,689 after iteration 0, cut there; 32,566 in sign-off, 2,181 LVS shorts | runs 15 and 14, `signoff run` |
+| setup and hold on extracted wires | not negative | run 15: setup +1.44 ps, hold -4.6 ps at FF on one scan input (`scan_in[21]`). Run 14: setup +0.95 ps at SS, hold +5.11 ps, with the final stage of commit 1d99030 (`signoff run --only slack`); the record run, with the SDC read before extraction in the final stage: hold -2.94 ps at FF on `ing_tdata[10]` (run 13: setup +0.8 ps, hold +0.3 ps) | runs 15 and 14 |
 | gate-level bench on the final netlist | all pass | 12 of 12, and 12 of 12 on the synthesized netlist (24 items) | run 14, `signoff run` |
 | gate-level bench on the clock-tree netlist | all pass | 24 of 24 (12 runs on each netlist) | run 12, `signoff run --only rtl,equiv,gatesim` on `4_1_cts.odb` |
 | equivalence and RTL match | pass | pass on run 14's final netlist: 701 of 701 outputs and 26,797 of 26,797 registers' next states proved equal to the synthesized netlist | run 14, `signoff run` |
 | macro clock pins on their own clock's tree | 12 of 12 | 5 of 12 (run 7), 12 of 12 (runs 8 to 14) | `make check-macro-clocks` |
 | power and IR drop on the workload | IR drop at most 3% a rail | 108.3 mW; IR drop passes, 2.18% (15.2 mV) on the worse rail with 14 M9 pin shapes a rail (run 12: 3.67% and 3.71%); estimates, typical-only SRAM views | run 14, `signoff run` |
 | slew at SS | at most 0.32 ns | none over at SS or FF, with repeaters at most 100 um apart (run 13: 3 pins over, worst 0.396 ns; run 12: 114; run 7: 4,773) | run 14, `signoff run` |
-| clock slew at TT | at most 60 ps | 2 of 27,002 pins at 60.663 ps (run 13: none over, with the same clock ECO after the tree; run 12: 10, worst 72.5 ps) | run 14, `signoff run` |
-| setup after the threshold-voltage ECO | not negative | +0.95 ps from -34.53 ps with 305 swaps, hold +5.11 ps, in the final stage's timing and in sign-off's | run 14, `flow/final.tcl` |
+| clock slew at TT | at most 60 ps | none over on run 14's route with the final stage of commit 72abdbb (worst 59.401 ps in the stage); its record run, before that stage: 2 of 27,002 at 60.663 ps; run 15: 1 of 27,004 at 70.979 ps (run 13: none over; run 12: 10, worst 72.5 ps) | run 14, `signoff run --only clocks,slack`; run 15, `signoff run` |
+| setup after the threshold-voltage ECO | not negative | +0.95 ps from -34.53 ps with 307 swaps (clock drivers included), hold +5.11 ps, in the final stage's timing and in sign-off's; run 15: +1.44 ps from -26.37 ps, hold -3.53 ps, 223 swaps | runs 14 and 15, `flow/final.tcl` of commit 72abdbb |
 | synchronizers and crossings | sign-off's rules | pass: each synchronizer's first stage drives only its second stage, which follows it in the chain (run 12: one fed a scan lockup) | runs 13 and 14, `signoff run` |
 | signal layers | M1 to M7 | M2 to M7 set for routing estimates | runs 4 to 14 |
 
-Bench figures come from the commit that carries this README unless a row names another. Run 7 is commit 6c5a0ca (its final stage 2009d64 and the commit after it; its whole sign-off run with the configuration of 7cafbed), run 9 commit 1ad9958, run 11 commit 56627e0, and run 12 commit efbe80d to placement and commit 10759e4 from the tree on, with its second routing attempt from commit 1400c67, and its final stage, GDS, views and whole `signoff run` from commit cf1cf32's flow and configuration with `make route-cut` on the route cut after iteration 3 ([runs/runs.rst](runs/runs.rst)). Run 13 is run 12's netlist and floorplan (commit efbe80d) with the flow of commit 7f75c30 from the power grid to the route and the final stage of commit 6623363, its route cut after iteration 0 (`ROUTE_CUT_FROM` on the router's snapshot), and its whole `signoff run --record` with the configuration and pending list of commit 5d4c744. Run 14 is run 12's netlist and floorplan with the flow of commit c1b77a9 from placement to the route, its route cut after iteration 0, the final stage of commit c032890 for its whole `signoff run --record` (pending list of commit c6a3b93), and the final stage of commit 1d99030 for the database after it, judged by `signoff run --only slack`. The decoder count is 3 (nine SRAMs): no decoder count brings the design near 50,000 cells, and the combiner, not the decoders, sets the sustained rate.
+Bench figures come from the commit that carries this README unless a row names another. Run 7 is commit 6c5a0ca (its final stage 2009d64 and the commit after it; its whole sign-off run with the configuration of 7cafbed), run 9 commit 1ad9958, run 11 commit 56627e0, and run 12 commit efbe80d to placement and commit 10759e4 from the tree on, with its second routing attempt from commit 1400c67, and its final stage, GDS, views and whole `signoff run` from commit cf1cf32's flow and configuration with `make route-cut` on the route cut after iteration 3 ([runs/runs.rst](runs/runs.rst)). Run 13 is run 12's netlist and floorplan (commit efbe80d) with the flow of commit 7f75c30 from the power grid to the route and the final stage of commit 6623363, its route cut after iteration 0 (`ROUTE_CUT_FROM` on the router's snapshot), and its whole `signoff run --record` with the configuration and pending list of commit 5d4c744. Run 14 is run 12's netlist and floorplan with the flow of commit c1b77a9 from placement to the route, its route cut after iteration 0, the final stage of commit c032890 for its whole `signoff run --record` (pending list of commit c6a3b93), and the final stage of commit 1d99030 for the database after it, judged by `signoff run --only slack`. Run 15 is run 12's route continued by `make route-steps` of commit ba25923, with the final stage of commit 72abdbb and its whole `signoff run --record` with the configuration and pending list of that commit. The final stage of commit 72abdbb on run 14's route (307 swaps) was judged by `signoff run --only clocks,slack`. The decoder count is 3 (nine SRAMs): no decoder count brings the design near 50,000 cells, and the combiner, not the decoders, sets the sustained rate.
 
 ### RTL freeze
 
@@ -60,21 +60,21 @@ The RTL was frozen at commit 6603e9f, and is open again for the size, the route 
 
 ### Closed
 
-Specification and review table, reference model and case generator, full RTL, self-checking testbench with twelve runs, coverage in CI, constraints for both modes and the flow's own SDC, the kit script, and the flow through placement with its CI gate and floorplan check (the trial-netlist milestone). Scan stitching with lockup latches, the scan shift simulation and chain check, the SLVT and unknown-state checks, the clock tree with the macro clock pins on the register tree, the SDC read again after the tree, repair at both corners, and the clock report (`make clock-report`). Hold repair in rounds with the HB delay cells (run 6). Every stage to a final database and GDS, the hand-off views, the own checks on the final database and a whole `signoff run` that ran to the end (run 7), with each miss listed (the first full pass). The macro clock check with its self-test in CI. Flat synthesis within sign-off's size check, with cell counts and the layout picture by unit (`make cell-counts`, `scripts/layout_picture.py`). The EHT multiple-RU codes in the RU map, except 2x996+484, with cases for the large MRUs. Every register read by AHB in the first cycle after each reset ends. The withdrawn-shape check with its self-test in CI, and the macro places of the rebank note written from the database (`make macro-table`). The cell budgets of the combiner, decoders, RU map and soft-bit buffer, with the combiner and decoder reworks and their reviews. The chains stitched again by clock leaf after the tree. The hand-off views with the SDC of both modes, each read back by the tool that uses it (`make views-check`, with a self-test on broken copies; all pass on run 14's views), and integration notes with pins, grid, resets, chains and views. Slew on extracted wires, static IR drop, the crossings and a GDS that holds every database wire, with the router's patches kept in the final database (run 14).
+Specification and review table, reference model and case generator, full RTL, self-checking testbench with twelve runs, coverage in CI, constraints for both modes and the flow's own SDC, the kit script, and the flow through placement with its CI gate and floorplan check (the trial-netlist milestone). Scan stitching with lockup latches, the scan shift simulation and chain check, the SLVT and unknown-state checks, the clock tree with the macro clock pins on the register tree, the SDC read again after the tree, repair at both corners, and the clock report (`make clock-report`). Hold repair in rounds with the HB delay cells (run 6). Every stage to a final database and GDS, the hand-off views, the own checks on the final database and a whole `signoff run` that ran to the end (run 7), with each miss listed (the first full pass). The macro clock check with its self-test in CI. Flat synthesis within sign-off's size check, with cell counts and the layout picture by unit (`make cell-counts`, `scripts/layout_picture.py`). The EHT multiple-RU codes in the RU map, except 2x996+484, with cases for the large MRUs. Every register read by AHB in the first cycle after each reset ends. The withdrawn-shape check with its self-test in CI, and the macro places of the rebank note written from the database (`make macro-table`). The cell budgets of the combiner, decoders, RU map and soft-bit buffer, with the combiner and decoder reworks and their reviews. The chains stitched again by clock leaf after the tree. The hand-off views with the SDC of both modes, each read back by the tool that uses it (`make views-check`, with a self-test on broken copies; all pass on run 14's views), and integration notes with pins, grid, resets, chains and views. Slew on extracted wires, static IR drop, the crossings and a GDS that holds every database wire, with the router's patches kept in the final database (run 14). Clock slew at TT, repaired on the routed database by the final stage (run 14's route, `signoff run --only clocks,slack`). A route carried across runs by `make route-steps`, with the nets that reach a pin away from its access points cleared first (run 15).
 
 ### Open
 
 Each is listed in [signoff/pending](signoff/pending) or below.
 
-- Run 14's whole `signoff run` stays open in routing, drc and lvs (a route cut after iteration 0) and in clock slew (2 pins 0.66 ps over at TT), each with its figure and cause in [signoff/pending](signoff/pending) and [runs/run14_signoff.rst](runs/run14_signoff.rst). Its `--record` verdict is FAIL because of the port hold that the final stage of commit 1d99030 clears (hold +5.11 ps in `signoff run --only slack` on the same route), the two clock pins, and the electrical row that had nothing left to excuse and is removed on this commit.
-- Run 12's route was cut after the router's fourth iteration. A continuation from its database (`make route-more`) stopped 15 minutes into its first iteration with DRT-1231 (no access point on the D pin of `u_softbuf.dispatch.tail.g_entry[23].value[1]`). The router keeps a routed database's wires, runs pin access and track assignment again, and spends its first three iterations checking them. `make route-steps` (`flow/route_steps.tcl`) continues instead in the router's single-step mode from the stored access points, with one check pass and then repair steps; on the platform's example design it ended clean from every snapshot in about half the time of `route-more`, but the router writes its wires only at the end, so a run stopped early keeps nothing ([runs/route_steps.rst](runs/route_steps.rst)). On the design, from run 14's iteration-0 snapshot on 14 threads, its check pass stopped with DRT-1231 on 8 flop pins after 12.8 minutes, and again on 4 other pins halfway through (22 minutes, 43.3 GB) once the wires of the first 8 nets were destroyed, as the sign-off tool's help on closing advises. A route from the start takes more than five hours here.
-- Detailed routing has not converged on any run. The router's first iteration took about 90 minutes and 42 to 48 GB on runs 7 to 9, 58 to 64 minutes and 41 to 46 GB on run 12, and left 28,000 to 56,000 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3. On run 12 the count fell to 8,586 after iteration 2 and 2,486 after iteration 3. Each of the first three iterations takes one to one and a half hours at this size. Run 14's iteration 0 took 72.6 minutes and 41.0 GB on 12 threads and left 56,689, and its iteration 1 was stopped at about 45% after 50 minutes. No antenna repair was run on a routed database.
+- Run 15's whole `signoff run --record` fails in slack (one scan input), electrical (77 slew pins at SS), IR drop, crossings and clock slew, all carried from run 12's placement, grid and scan order, and stays open in routing, drc and lvs ([runs/run15_signoff.rst](runs/run15_signoff.rst)). Size, equivalence and gatesim ended in errors in that run, since its build folder lacked the synthesized netlist, and were run again with `--only`. Run 14's record verdict is FAIL because of a port hold that the final stage of commit 1d99030 clears (hold +5.11 ps in `signoff run --only slack` on the same route) and the two clock pins at TT, which the final stage of commit 72abdbb clears (`signoff run --only clocks,slack`).
+- Route continuation. `make route-steps` (`flow/route_steps.tcl`) continues a cut route in the router's single-step mode from the stored access points, with one check pass over every tile and then repair steps, and writes its route only at the end, so `DRT_MINUTES` stops it before a step that would overrun its budget. Every earlier continuation on the design stopped in the router with DRT-1231 (run 12's `make route-more` after 15 minutes, two `route-steps` runs from run 14's iteration 0). The router raises it in a tile where a net's wire ends on one of its pins while none of that pin's access points lies in the tile, so `flow/off_access.py` now destroys, before the check pass, the wires of every net that reaches a pin away from all its access points: it listed all 13 pins of those stops, 98 nets on run 12's route and none on a clean route of the platform's gcd. Run 15 then got through the check pass (45.9 minutes, 8,221 violations) and one repair step (92.6 minutes, 2,945) without the error ([runs/route_steps.rst](runs/route_steps.rst)). Block pins are not covered by the test.
+- Detailed routing has not converged on any run. The router's first iteration took about 90 minutes and 42 to 48 GB on runs 7 to 9, 58 to 64 minutes and 41 to 46 GB on run 12, and left 28,000 to 56,000 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3. On run 12 the count fell to 8,586 after iteration 2 and 2,486 after iteration 3. Each of the first three iterations takes one to one and a half hours at this size. Run 14's iteration 0 took 72.6 minutes and 41.0 GB on 12 threads and left 56,689, and its iteration 1 was stopped at about 45% after 50 minutes. A continuation now carries a route across runs, but each run spends about 46 minutes checking before its first repair, and a repair step over about 8,000 violations took 93 minutes. No antenna repair was run on a routed database; run 15's route has no antenna violation.
 - The design is about twice its planned size: 106,975 synthesized cells against about 50,000. The derived budgets put the soft-bit buffer at about 33,000 cells (40,466), the RU map at about 12,100 (12,009), each decoder at about 11,560 (about 10,700) and the combiner at about 9,100 (9,877), since 64 queue states, 64 RU map contexts and the soft-bit store are kept in flip-flops. Moving the buffer's per-queue PPDU fields to one copy per radio is not exact, since nothing orders one radio's PPDUs across its content channels. The locked limits plan 100,000 cells where the requirements plan about 50,000, so sign-off's size check passes while the requirements' estimate is missed.
 - The combiner sets the sustained rate (2,311 steps per 1,000 cycles at MCS 3, 36% above the requirement). At the real rate, EHT-SIG MCS 15 is its worst case: the `paced` run now offers eight radios of it at their arrival times and the backlog stays at 0, but the combiner's own busy share there has not been measured (the design review's count is about 3,904 of every 4,000 cycles).
 - Hold on the routed wires passes on run 14's route with the final stage of commit 1d99030 (+5.11 ps), which reads the SDC on the extracted wires and repairs hold up to 5 ps. The port budgets follow the mean clock arrival when the SDC is read, and read before the extraction they gave `ing_tdata[10]` a reference pin 11.6 ps later at FF than sign-off's, so the stage read that path's hold 8.6 ps better. With both corners loaded, the fast corner's reference still moves by 1.2 ps. The scan inputs keep 25 ps more hold in the flow's constraints. No hold repair has been run on routed wires beyond the threshold-voltage swaps.
 - The decision memories' write clocks hang from the nearest net of their own tree, since their write-data registers sit behind another clock gate; in run 12 their write data missed hold by up to 64.8 ps on 316 pins before repair, and one round of hold repair cleared it. A trial that hung them from the root of that tree instead (on run 12's placement, outside the build folder) gave 186 misses of up to 36.4 ps, but setup after the tree of -10.6 ps on the ingress port paths against -4.5 ps, so the routed run keeps run 12's rule.
 - The trace bus's first register stage is not along the north edge, as the specification's floorplan places it. In run 12 the placer put its 512 data flops at y = 2 to 87 um, beside the second stage near the south edge. That leaves the long run on the input ports' nets from the north edge, whose global-route guides lie mostly on M5 (85,205 um) and partly on M7 (38,160 um) and M3 (17,004 um). The stage-to-stage nets are short (about 19 um each). This is why M7 was only 9% used at global route. Timing passes at global route, but the M5 run crosses the macro field that the specification keeps for the decoders and buffer reads. `flow/trace_place.tcl` (`TRACE_PLACE=1`) places both stages under their pins along the edges before global placement. In trials on run 12's netlist the stage-to-stage path kept 770.7 ps of slack at placement, but the `core_clk` tree over the moved placement missed hold at the ingress ports by 23 to 42 ps after repair (24.2 ps at global route), so the flow leaves it off ([runs/trace_placement.rst](runs/trace_placement.rst)). The layers of the input nets come from `scripts/trace_layers.tcl` on run 12's global-route database.
-- Clock slew at TT: 2 of 27,002 clock pins at 60.663 ps in run 14, against none over in run 13 with the same clock ECO after the tree at 52 ps (`flow/clock_eco.tcl`, [runs/clock_slew.rst](runs/clock_slew.rst)). The final stage judges slew at SS and FF only and repairs no clock net.
+- Clock slew at TT passes on run 14's route with the final stage of commit 72abdbb, which loads the typical corner and swaps the driver of each clock net with a register clock pin over 57 ps one flavor faster (`eco_clock_slew`). It took the leaf net of `u_rumap.u_context.g_entry[57].high[47]` from 60.663 to 59.401 ps with an SLVT BUFx12, in the stage's timing and in `signoff run --only clocks,slack`; the whole sign-off was not run on that database. On run 15 one pin stays over, `u_combine.pair_last` at 70.979 ps, on a leaf net that run 12's router drew 119 um long over a 25 um pin box and whose driver is SLVT already. No other clock repair runs on the routed database.
 - Slew on the routed wires passes at SS and FF in run 14, with placement repair keeping repeaters at most 100 um apart (983 more repeaters). Run 13 had 3 pins over at SS at the end of 154 um nets between repeaters, whose slew the flow's wire estimate reads at about half of the extracted figure.
 - Static IR drop passes in runs 13 and 14: 2.17% on VDD and 1.94% on VSS in run 13, 2.18% on the worse rail in run 14 (estimates, typical-only SRAM views), with M8 and M9 at 10.8 um (14 pin shapes a rail) and a via to the VSS rail under each macro, where run 12's grid gave 3.67% and 3.71% ([runs/ir_drop.rst](runs/ir_drop.rst)).
 - The crossings pass in runs 13 and 14, with each synchronizer's first stage stitched right before its second stage (`flow/scan_order.tcl`, 3 pairs). In run 12 the request synchronizer's first stage fed a scan lockup latch besides its second stage.
