@@ -116,7 +116,7 @@ make route final gds   # global and detailed routing, fill, final database, stre
 DRT_ITERATIONS=0 ANTENNA_ROUNDS=0 make route   # a first pass: the router's first iteration only
 DRT_ITERATIONS=2 ANTENNA_ROUNDS=0 make route; make route-more   # the route in two runs, with a database between them
 make route-cut     # a cut route (build/flow/5_2_route_drt.odb) as the routed database, with no more iterations
-DRT_FROM=build/flow/drt_iter0.odb DRT_STEPS=4 make route-steps   # a cut route carried on in the router's single-step mode
+DRT_FROM=build/flow/drt_iter0.odb DRT_STEPS=4 DRT_MINUTES=150 make route-steps   # a cut route carried on in the router's single-step mode, nets off their access points cleared first, within a time budget
 make wire-ends     # the final stage's wire-end step alone, on a final database written without it
 ROUTE_CUT_FROM=build/flow/drt_iter0.odb make route-cut   # the snapshot of a route stopped after iteration 0 (run 13)
 make views         # hand-off views: GDS, LEF abstract, netlist, SDC, Liberty and SPEF at each corner
