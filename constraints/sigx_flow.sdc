@@ -5,7 +5,9 @@ source constraints/sigx_func.sdc
 # free for repair
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
-# both are static in func and timed at 10 ns in shift, so their setup paths are left to the shift mode
+# setup from either is not the flow's concern: scan_en's is timed in shift at sign-off (10 ns period,
+# 3.0 ns budget), and scan_mode is held by case analysis in both modes, set once before a test and
+# never switched while the clocks run; their hold paths stay timed here
 set_false_path -setup -from [get_ports {scan_en scan_mode}]
 
 # hold margin on the scan inputs: their budget is taken from the mean clock arrival, which the routed tree

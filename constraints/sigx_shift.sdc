@@ -30,8 +30,8 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 
-# shift mode selects the scan inputs of every flop
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree to the scan flops' SE pins and the clock gates' test
+# enables is timed here against its 3.0 ns budget
 
 # shift mode holds the core out of reset through the synchronizer bypass
 set_case_analysis 1 [get_ports scan_mode]

@@ -155,7 +155,10 @@ module sigx_ingress (
         load = 1'b1;
         load_kind = KIND_DROP;
       end else begin
-        load = header_forward;
+        // a valid header with ing_tlast ends its packet at once: the drop tells the
+        // combiner, whose open copy sum it discards
+        load = header_forward || header_ends;
+        load_kind = header_ends ? KIND_DROP : KIND_HEADER;
       end
     end else if (payload_beat && (state == OPEN)) begin
       load = 1'b1;

@@ -1035,13 +1035,17 @@ module sigx_softbuf_fill (
       endcase
     end
 
-    // the open ppdu ends before a new one starts or the symbol is dropped
+    // the open ppdu ends before a new one starts or the symbol is dropped; a user block
+    // whose length waits on the count is kept as a candidate, as at a last symbol
     if (do_end) begin
       if (fill_steps != 6'd0) begin
         if (padding_r) begin
           free_now = 1'b1;
         end else if (room_r <= 8'sd0) begin
           push_now = 1'b1;
+        end else if (fill_kind == KIND_USER && !known_r) begin
+          push_now = 1'b1;
+          push_length_now = {1'b0, fill_steps};
         end else begin
           free_now = 1'b1;
           unfinished_now = 1'b1;
