@@ -270,11 +270,11 @@ A block is complete when the count is known and its real length of steps has arr
    * - user block b >= ceil(M / 2)
      - padding, freed without decoding and without a count
    * - common block shorter than its length at the end of the PPDU
-     - freed, counted in ``BLK_UNFINISHED``; the content channel gives no record
+     - freed, counted in ``BLK_UNFINISHED``; the content channel gives no record, even when its first common block failed its CRC
 
-A common field that fails its CRC makes the count invalid. At 160 and 320 MHz both EHT common blocks are decoded whatever the first one gives, and the count is decided after the second. The content channel then gives one lost-common record, after its last common block, and every user block of that PPDU on that queue, held or still to come, candidates included, is freed without decoding. ``CRC_FAIL_COMMON`` counts each common block that fails its CRC, and once a content channel whose common blocks pass but hold a code that is not resolved.
+A common field that fails its CRC makes the count invalid. At 160 and 320 MHz both EHT common blocks are decoded whatever the first one gives, and the count is decided after the second. The content channel then gives one lost-common record, after its last common block, and every user block of that PPDU on that queue, held or still to come, candidates included, is freed without decoding and is not counted in ``BLK_UNFINISHED``. ``CRC_FAIL_COMMON`` counts each common block that fails its CRC, and once a content channel whose common blocks pass but hold a code that is not resolved.
 
-A PPDU that ends early (by a new symbol 0 or a break of the symbol sequence) drops only the block that holds the last step received, and counts it once in ``BLK_UNFINISHED``. Its complete blocks wait for the count as usual. When that block lies in the padding, whether it is counted depends on whether the count had come back before the PPDU ended, so that one count is free.
+A PPDU that ends early (by a new symbol 0 or a break of the symbol sequence) is closed as at its last symbol, and its complete blocks wait for the count as usual. A partly filled user block whose length still waits on the count is kept as a candidate and decided by its own PPDU's count. Any other partly filled block is freed, and counted once in ``BLK_UNFINISHED`` unless it lies in the padding. An end exactly at a block boundary drops nothing, because the block that holds the last step received is then complete. Whether a block is counted therefore does not depend on when the count comes back.
 
 The counts come back from the RU map builder in the order of the common blocks, and user blocks of a queue are never decoded ahead of the count of their own PPDU.
 

@@ -36,7 +36,7 @@ Each reset acts on its own domain alone (:doc:`interface`, Resets). A core reset
 Interface budgets
 -----------------
 
-The block's port timing counts from the mean clock arrival at the registers of each interface, and the top level owns the rest of each period.
+Each figure is the input and output delay outside the block, counted from the mean clock arrival at the block's port registers. The block's own paths take the period less that delay and the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ The block's port timing counts from the mean clock arrival at the registers of e
 
    * - interface
      - clock
-     - budget inside the block
+     - delay outside the block
      - note
    * - ``ing_*``
      - ``core_clk``
@@ -105,7 +105,7 @@ The trace bus (512 data and 16 sideband bits north to south, 8 credit bits south
 Test
 ----
 
-In shift mode all three clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` high. The 32 chains enter on ``scan_in`` and leave on ``scan_out`` at the south edge. ``scan_mode`` holds the core's synchronized reset inactive. Each chain holds 836 or 837 flops, and a chain changes clock domain only through a lockup latch (250 in all), in run 12's clock-tree database (``scripts/scan_chains.py``). Every flop's scan output is its inverted ``QN``, so a chain inverts at each flop. A chain starts and ends on ``core_clk`` flops.
+In shift mode all three clocks run at 100 MHz with ``scan_mode`` held high. ``scan_en`` is high while the chains shift, and sign-off times it in shift mode against its 3.0 ns budget to the SE pins of the scan flops and the test enables of the clock gates. The 32 chains enter on ``scan_in`` and leave on ``scan_out`` at the south edge. ``scan_mode`` holds the core's synchronized reset inactive. Each chain holds 836 or 837 flops, and a chain changes clock domain only through a lockup latch (250 in all), in run 12's clock-tree database (``scripts/scan_chains.py``). Every flop's scan output is its inverted ``QN``, so a chain inverts at each flop. A chain starts and ends on ``core_clk`` flops.
 
 Views
 -----

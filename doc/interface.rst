@@ -236,9 +236,9 @@ Packet checks
    * - a header arrives before the packet is complete
      - open packet dropped, counted in ``PKT_LEN_ERR``, the new header starts a packet
    * - payload beats with no packet open (after a reset, or after a long packet)
-     - discarded; each run of such beats counts once in ``PKT_LEN_ERR``
+     - discarded; each run of such beats, which lasts until the next header whatever ``ing_tlast`` says, counts once in ``PKT_LEN_ERR`` and leaves an open copy sum untouched
    * - header invalid
-     - every beat up to the next header dropped, whatever ``ing_tlast`` says, and counted once in ``PKT_HDR_ERR``
+     - every beat up to the next header dropped whatever ``ing_tlast`` says, and counted once in ``PKT_HDR_ERR`` whatever ``CTRL`` and ``RADIO_EN`` say
    * - ``CTRL.ENABLE`` is 0, or the radio's bit of ``RADIO_EN`` is 0
      - every beat up to the next header taken and dropped without a length check, counted once in ``PKT_DISABLED`` and not in ``PKT_ACCEPTED``
 
@@ -286,7 +286,7 @@ Each pair of radio and content channel has its own queue. A queue takes closed s
    * - PPDU open, symbol index one more than the last, same time stamp, format, bandwidth, mode, MCS and DCM
      - symbol appended
    * - PPDU open, symbol 0
-     - the open PPDU ends: its unfinished block is dropped and counted in ``BLK_UNFINISHED``; the new PPDU starts
+     - the open PPDU ends early (:doc:`formats`, Encoding blocks): a partly filled user block whose length waits on the user-field count is kept as a candidate, any other partly filled block is dropped and counted in ``BLK_UNFINISHED`` unless it lies in the padding, and the new PPDU starts
    * - PPDU open, any other symbol
      - the open PPDU ends as above, the symbol is dropped and counted in ``SEQ_DROP``, and the queue is idle until its next symbol 0
    * - last symbol appended
@@ -297,7 +297,7 @@ Blocks that are complete, or kept as candidates, when their PPDU ends are never 
 Records
 -------
 
-Every user field of every PPDU gives one record. A content channel whose common field fails its CRC gives one lost-common record and no user records. Each record is one transfer of 128 bits.
+Every user field of every PPDU gives one record. A content channel whose common blocks all arrived and whose common field fails its CRC gives one lost-common record and no user records. Each record is one transfer of 128 bits.
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +367,8 @@ Records of one content channel of one PPDU leave in user-field order, and the PP
 
 A full record queue (256 records) stops the decoders, and in turn the soft-bit buffer and ingress, so no record is ever lost while ``rec_tready`` is low.
 
+``rec_tvalid`` may be low between queued records. After a stall the queue sends about two records every four to six cycles.
+
 Trace bus
 ---------
 
@@ -375,7 +377,7 @@ Trace bus
 Configuration registers
 -----------------------
 
-The AHB-Lite port is a zero-wait-state slave. ``ahb_hreadyout`` is always high and ``ahb_hresp`` is always OKAY. A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Only ``ahb_haddr[7:2]`` is decoded, every access is taken as a 32-bit word whatever ``ahb_hsize`` says, and ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored. A write takes ``ahb_hwdata`` in the cycle after its address phase. Unmapped addresses read as zero and ignore writes.
+The AHB-Lite port is a zero-wait-state slave. ``ahb_hreadyout`` is always high and ``ahb_hresp`` is always OKAY. A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Only ``ahb_haddr[7:2]`` is decoded, every access is taken as a 32-bit word whatever ``ahb_hsize`` says, and ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored. A write takes ``ahb_hwdata`` in the cycle after its address phase. Unmapped addresses read as zero and ignore writes. Bits outside the fields of the table read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +407,7 @@ The AHB-Lite port is a zero-wait-state slave. ``ahb_hreadyout`` is always high a
      - ``STATUS``
      - RO
      - 0
-     - [0] CORE_READY: the core is out of reset and holds the current configuration. [15:8] FREE_SLOTS: free slots of the soft-bit pool, 0 to 128, and 128 whenever no PPDU is open and every block has been decided. [31:16] SNAPSHOTS: number of snapshots taken, wrapping
+     - [0] CORE_READY: the core is out of reset and has taken its configuration since, and a later write to ``CTRL`` or ``RADIO_EN`` does not clear it. [15:8] FREE_SLOTS: free slots of the soft-bit pool, 0 to 128, and 128 whenever no PPDU is open and every block has been decided. [31:16] SNAPSHOTS: number of snapshots copied to the fabric side, wrapping, and cleared by a fabric reset only
    * - 0x10
      - ``PKT_ACCEPTED``
      - RO
@@ -464,7 +466,7 @@ The AHB-Lite port is a zero-wait-state slave. ``ahb_hreadyout`` is always high a
 
 The reset column gives each register's value after a fabric reset (Resets). The counters count in the core domain, wrap at 16 bits and are never cleared except by a core reset. The fabric side holds a snapshot of all counters and of ``STATUS``, taken at one core cycle, and a read returns the latest snapshot without waiting. A new snapshot is taken about every 12 ``fab_clk`` cycles while the core is out of reset (:doc:`specification`, Crossings). ``STATUS.SNAPSHOTS`` increments with each snapshot, so software can wait for a fresh one.
 
-Configuration reaches the core by the same handshake. A write to ``CTRL`` or ``RADIO_EN`` takes effect in the core within 40 ``fab_clk`` cycles. A packet whose header is accepted before that is handled with the old value, and a packet is handled with one value from its header to its last beat.
+Configuration reaches the core by the same handshake. A write to ``CTRL`` or ``RADIO_EN`` takes effect in the core within 40 ``fab_clk`` cycles. A packet whose header is accepted before that is handled with the old value, and a packet is handled with one value from its header to its last beat. ``CRC_RECORDS`` applies to each user field when its record is made.
 
 Access to a resource that the core is updating:
 
@@ -479,7 +481,7 @@ Access to a resource that the core is updating:
    * - write to ``CTRL`` while a configuration transfer is in flight
      - the register takes the value at once; the core gets it with the next transfer
    * - read of ``CTRL`` or ``RADIO_EN`` after a write
-     - the written value, in the next transfer
+     - the written value of its fields, in the next transfer
 
 Latency
 -------
@@ -501,7 +503,7 @@ The latency of a lone block is counted in ``core_clk`` cycles from the edge at w
    * - row assembly and buffer write
      - 2
    * - block completion to the row address register
-     - 3, and 3 - k more (none from k = 3 on) when the block's last row was begun by an earlier symbol
+     - 3, and 3 - j more (none from j = 3 on) when the block's last symbol completes a row that an earlier symbol began, j being the chunk that completes that row
    * - soft-buffer read path: row address register to branch-metric registers
      - 4
    * - add-compare-select, L steps
@@ -519,7 +521,7 @@ The latency of a lone block is counted in ``core_clk`` cycles from the edge at w
 
 Here L is the block's length in trellis steps and k is the chunk that holds the block's last trellis step within its symbol (k = floor(s / 8) for the last step s, counted from 0 in the symbol's steps). The lone block of the ``latency`` run is the single 31-step user block of an HE 20 MHz PPDU under SIG-B compression with one user at MCS 1, in one symbol sent once: k = 3 and L = 31, so the total is 1 + 1 + 5 + 2 + 3 + 4 + 31 + 33 + 1 + 2 + 4 + 4 = 91 cycles.
 
-A DCM beat carries two interleaver columns and the copy sum takes one column a cycle, hence the extra cycle with DCM. A row that an earlier symbol left half full must be read back and merged before the block's last row is written, since the macros have no write mask. The read-back takes three cycles from the symbol's first chunk, so it delays a block whose last row spans two symbols by 3 - k cycles, where k is the chunk that completes the block, and not at all from k = 3 on.
+A DCM beat carries two interleaver columns and the copy sum takes one column a cycle, hence the extra cycle with DCM. A row that an earlier symbol left half full must be read back and merged before that row is written, since the macros have no write mask. The read-back takes three cycles from the symbol's first chunk, so it delays the rest of the symbol by 3 - j cycles, where j is the chunk that completes the row, and not at all from j = 3 on.
 
 The read path takes exactly four cycles from the row address register, with the register loaded only once the read will not meet a write. A read that meets a buffer write waits before the row address register, at most 2 cycles.
 
@@ -542,7 +544,7 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` may be asserted at any time. The core domain enters reset at the second ``core_clk`` edge after the assertion is seen and leaves it at the second edge after the release is seen. While the core is in reset, ``ing_tready`` and ``rec_tvalid`` are low and every queue, copy sum, slot, decoder, record and counter is cleared. Records in the record queue are lost. After reset the core takes the configuration from the fabric side by one handshake before it raises ``ing_tready`` (about 10 ``fab_clk`` cycles). The first beat that it accepts is taken as the start of a stream: a payload beat is stray, so ingress resynchronizes on the first header. While ``scan_mode`` is high the synchronized core reset is held inactive, so ``core_rst_n`` has no effect in test mode. The fabric registers keep their values through a core reset. No snapshot is taken while the core is in reset, so ``STATUS`` and the counters read the last snapshot from before the reset until the first snapshot after it. That snapshot is taken by the handshake that brings the configuration, and it reads 0 in every counter and in ``STATUS.CORE_READY``, and 128 in ``STATUS.FREE_SLOTS``. ``STATUS.CORE_READY`` reads 1 again from the next snapshot.
+``core_rst_n`` may be asserted at any time. The core domain enters reset at the second ``core_clk`` edge after the assertion is seen. ``ing_tready`` and ``rec_tvalid`` fall just after that edge, so a transfer at the first two edges that see the assertion still takes place, and a beat taken then is lost with the reset. The core leaves reset at the second edge after the release is seen. While the core is in reset, ``ing_tready`` and ``rec_tvalid`` are low and every queue, copy sum, slot, decoder, record and counter is cleared. Records in the record queue are lost. After reset the core takes the configuration from the fabric side by one handshake before it raises ``ing_tready`` (about 10 ``fab_clk`` cycles). The first beat that it accepts is taken as the start of a stream: a payload beat is stray, so ingress resynchronizes on the first header. While ``scan_mode`` is high the synchronized core reset is held inactive, so ``core_rst_n`` has no effect in test mode. The fabric registers keep their values through a core reset. No snapshot is taken while the core is in reset, so ``STATUS`` and the counters read the last snapshot from before the reset until the first snapshot after it. That snapshot is taken by the handshake that brings the configuration, and it reads 0 in every counter and in ``STATUS.CORE_READY``, and 128 in ``STATUS.FREE_SLOTS``. ``STATUS.CORE_READY`` reads 1 again from the next snapshot.
 
 Fabric reset
 ~~~~~~~~~~~~

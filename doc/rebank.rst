@@ -49,9 +49,6 @@ The plan kept the read at four cycles from the registered row address to the dec
    * - soft-buffer read path, cycles
      - at most 4
      - 4 (``latency`` run on RTL and, in sign-off's gatesim, on run 12's final netlist, ``FIGURE soft_read_latency_cycles``)
-   * - longest wait of a read behind writes, cycles
-     - not planned
-     - 2 (soft-bit buffer unit bench)
    * - lone block, last ingress beat to first record, cycles
      - not planned
      - 91 (``latency`` run on RTL)

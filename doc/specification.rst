@@ -165,7 +165,7 @@ The fabric side repeats the handshake continuously, so a core reset is followed 
 Scan
 ----
 
-Every flop is a scan flop (SDFH, swapped after synthesis, since the flow cannot map scan cells on ASAP7). There are 32 chains, balanced within 10%. A chain changes clock domain only through a lockup latch, and no chain ends on a synchronizer's first stage. Chains are stitched by placement, and start and end on core flops near the south edge, so that ``scan_in`` and ``scan_out`` are timed on ``core_clk`` in ``func`` too. In ``shift`` all three clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` high, and in ``func`` both are held low by case analysis. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
+Every flop is a scan flop (SDFH, swapped after synthesis, since the flow cannot map scan cells on ASAP7). There are 32 chains, balanced within 10%. A chain changes clock domain only through a lockup latch, and no chain ends on a synchronizer's first stage. Chains are stitched by placement, and start and end on core flops near the south edge, so that ``scan_in`` and ``scan_out`` are timed on ``core_clk`` in ``func`` too. In ``shift`` all three clocks run at 100 MHz with ``scan_mode`` held high by case analysis, and ``scan_en`` is timed from its 3.0 ns input delay to the SE pins of the scan flops and the test enables of the clock gates. In ``func`` both are held low by case analysis. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
 
 The stitch follows global placement. The scan flops are split west to east into 64 columns of equal count; chain *k* climbs column 2\ *k* from south to north and comes back down column 2\ *k* + 1, so both of its ends lie near the south edge and the chains differ by one flop at most. Within each run of 24 flops along a column, flops of the chain's current domain come first, which keeps domain changes, and so lockup latches (``DLLx1``, open while the launching clock is low), to a few per chain. Each end gets a port buffer. Once the clock tree is built, each chain keeps its flops and both ends and its inner flops are ordered again by clock leaf (``flow/scan_order.tcl``): the flops of one leaf net follow each other, the leaves under one parent net follow each other, and each group takes the mean place of its flops along the old chain. A scan input fed from another leaf misses hold at the fast corner wherever the two clock paths part near the root, while one fed from its own leaf does not. In ``func`` the lockup paths between two clocks are bounded by ``set_max_delay`` with no hold check, since ``scan_en`` is low and the next flop never takes its scan input; in ``shift`` the three clocks run in phase and the SDC times the paths between them like those within one clock.
 

@@ -71,7 +71,7 @@ Ingress to combiner
      - 5
      - payload beat number within the packet
 
-A packet reaches the combiner as a header, payload beats, and either a last payload beat (kind 2) or a drop (kind 3). The drop may stand in place of a payload beat (a short or long packet) or follow the last forwarded beat (a header that came early). Packets that fail the header check or that are disabled are not passed on.
+A packet reaches the combiner as a header, payload beats, and either a last payload beat (kind 2) or a drop (kind 3). The drop may stand in place of a payload beat (a short or long packet), follow the last forwarded beat (a header that came early), or stand in place of the header (a valid, enabled header with ``ing_tlast``). Packets that fail the header check or that are disabled are not passed on.
 
 Combiner to soft-bit buffer
 ---------------------------
@@ -322,7 +322,7 @@ Each unit keeps the latency that :doc:`interface`, Latency, gives it for a lone 
 
 - ingress: a payload beat accepted at edge E is passed on at edge E + 1 (``ib_valid`` high after E + 1);
 - combiner: chunk k of a symbol whose last beat left ingress at edge X is valid from edge X + 3 + k (X + 4 + k with DCM);
-- soft-bit buffer: the chunk that completes a block, valid from edge Y, has the block's first row address register loaded at edge Y + 5 (Y + 5 + max(0, 3 - k) when the block's last row was begun by an earlier symbol and chunk k completes it);
+- soft-bit buffer: the chunk that completes a block, valid from edge Y, has the block's first row address register loaded at edge Y + 5 (Y + 5 + max(0, 3 - j) when the block's last symbol completes, in its chunk j, a row that an earlier symbol began);
 - decoder: branch metrics of step 0 at edge B give ``dec_out_valid`` from edge B + 2 L + 2 (B + 2 L + 7 when L > 32);
 - retire: ``dec_out_valid`` from edge D gives ``rt_valid`` from edge D + 1;
 - parser: ``rt_valid`` taken at edge R gives ``pf_valid`` from edge R + 2;
