@@ -523,8 +523,9 @@ class Ppdu:
                 values.append(self.rng.randint(-8, 7))
         return values
 
-    def packet(self, cc, copy, symbol):
-        values = self.soft(cc, symbol)
+    def packet(self, cc, copy, symbol, values=None):
+        if values is None:
+            values = self.soft(cc, symbol)
         self.sent.setdefault((cc, symbol), []).append(values)
         beats = [(1, 0, self.header(cc, copy, symbol))]
         for b in range(self.shape.beats):
@@ -535,6 +536,11 @@ class Ppdu:
                 word |= (value & 15) << (4 * i)
             beats.append((0, 1 if b == self.shape.beats - 1 else 0, word))
         return {'ppdu': self, 'cc': cc, 'copy': copy, 'symbol': symbol, 'beats': beats}
+
+    # every soft bit at full scale against its coded bit
+    def inverted(self, cc, symbol):
+        sent, _ = self.transmit[cc][symbol]
+        return [-8 if sent[m % self.shape.coded_bits] else 7 for m in range(self.shape.soft_bits)]
 
     def symbol_packets(self, symbol):
         return [self.packet(cc, copy, symbol) for cc in self.cc_order for copy in range(self.copies)]
@@ -641,6 +647,12 @@ def beats(packets):
     for packet in packets:
         items += [('B',) + beat for beat in packet['beats']]
     return items
+
+
+def truncated(packet, payload):
+    # tlast on the given payload beat, which ends the packet early
+    packet['beats'] = packet['beats'][:payload] + [(0, 1, packet['beats'][payload][2])]
+    return packet
 
 
 def stray(rng, count):
@@ -995,6 +1007,8 @@ def write_run(run, check=None):
                 stim.append('W %d' % item[1])
             elif item[0] == 'T':
                 stim.append('T %d' % item[1])
+            elif item[0] == 'H':
+                stim.append('H %d' % item[1])
             else:
                 stim.append('G %d' % item[1])
     stim.append('E')
@@ -1563,6 +1577,62 @@ def build_malformed():
     he_top = Ppdu(rng, 7, HE, 0, 0, 1).set_ofdma({0: [230]}, {0: 0}).finish(minimum=2)
     he_top.clean = False
     segment.add(he_top.all_packets()).add(simple(rng, 7, bw=0).all_packets())
+
+    # a valid header with tlast between two copies of one symbol discards the open sum, so
+    # the last copy alone gives the records; copy 0 is inverted at full scale, which would
+    # turn the sum against the coded bits. another such header follows with no sum open
+    rng = random.Random(127)
+    segment = run.segment()
+    pair = full_ppdu(rng, 1, HE, 0, 1, 1, total=2)
+    assert pair.symbols == 1 and pair.channels[0].layout == [('user', 0, 52)]
+    pair.copies = 2
+    first = pair.packet(0, 0, 0, values=pair.inverted(0, 0))
+    pair.amplitude = (3, 3)
+    last = pair.packet(0, 1, 0)
+    header = simple(rng, 5).all_packets()[0]['beats'][0]
+    segment.add(around(rng, (6, 7))).add([first]).add_items([('B', 1, 1, header[2])]).add([last])
+    segment.add_items([('B', 1, 1, header[2])]).add(around(rng, (6, 7)))
+
+    # ppdus that end early before their count comes back, after the tail of a single user
+    # block: by a symbol cut short in the padding and the next ppdu's symbol 0 (radio 2), by
+    # a missing symbol (radio 3) and with 34 steps of padding after the block (radio 5). their
+    # user fields still give records. on radio 6 the block has only 8 steps and is dropped.
+    # on radios 7 and 4 the common block fails its crc, and the count comes back after the
+    # early end on radio 7 and before it on radio 4
+    rng = random.Random(128)
+    segment = run.segment()
+    for radio, mcs, symbols, end in [(2, 1, 2, 'cut'), (3, 1, 3, 'break'), (6, 0, 2, 'cut'), (5, 3, 2, 'cut'),
+                                     (7, 1, 2, 'invalid'), (4, 1, 2, 'late')]:
+        early = Ppdu(rng, radio, HE, 0, 0, mcs).set_ofdma({0: [192]}, {0: 0})
+        assert early.channels[0].layout == [('common1', 0, 18), ('user', 18, 31)]
+        if end in ('invalid', 'late'):
+            early.break_crc(0, 'common1')
+            segment.expect_failures.append((early, 0, 'common'))
+        early.finish(symbols=symbols)
+        early.clean = early.clean and mcs > 0
+        segment.add([early.packet(0, 0, 0)])
+        if end == 'late':
+            segment.add_items([('G', 300)])
+        if end == 'break':
+            segment.add([early.packet(0, 0, 2)])
+        else:
+            following = Ppdu(rng, radio, HE, 0, 0, 1).set_ofdma({0: [192]}, {0: 0}).finish()
+            assert following.ts != early.ts
+            segment.add([truncated(early.packet(0, 0, 1), 2)] + following.all_packets())
+
+    # the same early end while the record queue is full: rec_tready is held low over 280
+    # records of earlier traffic, so the decoders stop before the common block is decoded
+    # and the count stays out well past the next ppdu's symbol 0
+    segment = run.segment()
+    filler = [[full_ppdu(rng, radio, HE, 0, 1, 5, total=8) for _ in range(7)] for radio in (1, 3, 4, 5, 7)]
+    assert all(ppdu.symbols == 1 for stream in filler for ppdu in stream)
+    assert sum(ppdu.channels[0].count for stream in filler for ppdu in stream) == 280
+    early = Ppdu(rng, 2, HE, 0, 0, 1).set_ofdma({0: [192]}, {0: 0}).finish(symbols=2)
+    following = Ppdu(rng, 2, HE, 0, 0, 1).set_ofdma({0: [192]}, {0: 0}).finish()
+    assert following.ts != early.ts
+    segment.add_items([('H', 1)]).add(interleave(filler)).add_items([('G', 3000)])
+    segment.add([early.packet(0, 0, 0), truncated(early.packet(0, 0, 1), 2)]).add_items([('G', 3000)])
+    segment.add(following.all_packets()).add_items([('G', 2000), ('H', 0)])
     return run
 
 

@@ -744,15 +744,11 @@ class SigxModel:
             return
         self._common_count(plan)
         ppdu = plan['ppdu']
-        header = ppdu.header
         total = plan['total']
         start = plan['user_start']
         pair, single = plan['pair'], plan['single']
-        header_count = header['mode'] == HE_COMPRESSED if header['fmt'] == HE else header['mode'] == EHT_SU
 
         if not plan['valid']:
-            if plan['aborted'] and total > start and (total - start) % pair != 0:
-                self.warn('ppdu with an invalid count ends with a partial user block (queue %d)' % plan['queue'])
             return
 
         fields = plan['user_fields_in_blocks']
@@ -762,8 +758,6 @@ class SigxModel:
             length = single if (b == blocks - 1 and fields % 2) else pair
             arrived = total - begin
             if arrived >= length:
-                if plan['aborted'] and arrived < pair and not header_count:
-                    self.warn('aborted ppdu ends inside a short last block past its length (queue %d)' % plan['queue'])
                 users = [1 + 2 * b, 2 + 2 * b] if plan.get('first_user') is not None else [2 * b, 2 * b + 1]
                 if length == single:
                     users = users[:1]
@@ -773,12 +767,6 @@ class SigxModel:
                 self.count('BLK_UNFINISHED')
             elif not plan['aborted']:
                 self.warn('user block beyond the end of a closed ppdu (queue %d)' % plan['queue'])
-
-        if plan['aborted'] and total > start:
-            last = (total - 1 - start) // pair
-            if last >= blocks and (total - start) % pair != 0:
-                self.warn('aborted ppdu ends inside padding (queue %d)' % plan['queue'])
-                self.count('BLK_UNFINISHED')
 
     def _chunk(self, ppdu, position):
         symbol = position // ppdu.shape.steps

@@ -295,11 +295,11 @@ module sigx_tb;
             stop_run({path, ": misplaced or unknown line '", line, "'"});
           segment_scan_reset[segment_count - 1] = 1;
         end
-        "G": begin
-          count = $sscanf(line, "G %d", first);
-          if (count != 1 || segment_count == 0)
+        "G", "W", "H": begin
+          count = $sscanf(line.substr(1, line.len() - 1), " %d", first);
+          if (count != 1 || segment_count == 0 || (line[0] == "H" && (first < 0 || first > 1)))
             stop_run({path, ": bad line '", line, "'"});
-          item_kind.push_back("G");
+          item_kind.push_back(line[0]);
           item_value.push_back(first);
           item_data.push_back('0);
         end
@@ -310,14 +310,6 @@ module sigx_tb;
           segment_last_arrival[segment_count - 1] = first;
           segment_arrivals[segment_count - 1]++;
           item_kind.push_back("T");
-          item_value.push_back(first);
-          item_data.push_back('0);
-        end
-        "W": begin
-          count = $sscanf(line, "W %d", first);
-          if (count != 1 || segment_count == 0)
-            stop_run({path, ": bad line '", line, "'"});
-          item_kind.push_back("W");
           item_value.push_back(first);
           item_data.push_back('0);
         end
@@ -466,6 +458,7 @@ module sigx_tb;
   int     tready_low_run = 0;
 
   // record ready pattern
+  bit     record_hold = 0;
   int     ready_phase = 0;
   int     ready_left = 0;
   int     long_stall_start = 0;
@@ -645,6 +638,12 @@ module sigx_tb;
         drive_pos++;
       end
 
+    // a hold keeps rec_tready low from its place among the beats until its release
+    if (drive_gap == 0 && drive_pos < drive_end && item_kind[drive_pos] == "H") begin
+      record_hold = item_value[drive_pos] != 0;
+      drive_pos++;
+    end
+
     // a pause holds ingress until the segment has given the stated number of records. The
     // count of a lone PPDU comes back within a few hundred cycles, and a block that is
     // complete by then must not wait for a later symbol.
@@ -686,8 +685,8 @@ module sigx_tb;
   // long and short stretches with rec_tready low, and one that fills the record queue
   task automatic drive_record_ready();
     logic [31:0] value;
-    if (!is_backpressure) begin
-      rec_tready <= 1;
+    if (record_hold || !is_backpressure) begin
+      rec_tready <= !record_hold;
       return;
     end
 
@@ -1109,6 +1108,8 @@ module sigx_tb;
       if (core_edges - last_accept_edge > PROGRESS_TIMEOUT)
         stop_run($sformatf("ingress took no beat for %0d cycles (segment %0d, beat %0d)", PROGRESS_TIMEOUT, current_segment, beats_accepted));
     end
+    if (record_hold)
+      stop_run($sformatf("segment %0d ends with rec_tready held low", current_segment));
   endtask
 
   task automatic wait_records(int segment);
