@@ -1633,6 +1633,27 @@ def build_malformed():
     segment.add_items([('H', 1)]).add(interleave(filler)).add_items([('G', 3000)])
     segment.add([early.packet(0, 0, 0), truncated(early.packet(0, 0, 1), 2)]).add_items([('G', 3000)])
     segment.add(following.all_packets()).add_items([('G', 2000), ('H', 0)])
+
+    # one-beat headers with tlast while CTRL.ENABLE is 0, one of them invalid
+    rng = random.Random(129)
+    disabled = simple(rng, 7).all_packets()[0]['beats'][0][2]
+    invalid = (disabled & ~(7 << 4)) | 4 << 4
+    run.segment(config=(0x2, 0xFF)).add_items([('B', 1, 1, disabled), ('B', 1, 1, invalid)])
+
+    # the same headers of radio 7, disabled by RADIO_EN, between two copies of one symbol leave
+    # the open sum alone. copy 0 is strong and copy 1 weak and inverted, so the records come
+    # from the sum, and copy 1 alone would turn them against the coded bits. both headers
+    # follow once more with no sum open
+    segment = run.segment(config=(0x3, 0x7F))
+    for radio, between in [(1, invalid), (2, disabled)]:
+        pair = full_ppdu(rng, radio, HE, 0, 1, 1, total=2)
+        assert pair.symbols == 1 and pair.channels[0].layout == [('user', 0, 52)]
+        pair.copies = 2
+        pair.amplitude = (6, 7)
+        first = pair.packet(0, 0, 0)
+        last = pair.packet(0, 1, 0, values=[2 if value > 0 else -2 for value in pair.inverted(0, 0)])
+        segment.add([first]).add_items([('B', 1, 1, between)]).add([last])
+    segment.add_items([('B', 1, 1, invalid), ('B', 1, 1, disabled)]).add(around(rng))
     return run
 
 

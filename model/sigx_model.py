@@ -480,14 +480,13 @@ class SigxModel:
         header = parse_header(data)
         if not header_valid(header):
             self.count('PKT_HDR_ERR')
-            if self.copy_sum is not None:
-                self.warn('invalid header while a copy sum is open')
             self.ingress_state = 'discard'
             return
-        enabled = bool(self.ctrl & 1) and bool((self.radio_en >> header['radio']) & 1)
-        self.packet = {'header': header, 'enabled': enabled, 'beats': []}
-        if not enabled and self.copy_sum is not None:
-            self.warn('disabled packet while a copy sum is open')
+        if not (self.ctrl & 1 and (self.radio_en >> header['radio']) & 1):
+            self.count('PKT_DISABLED')
+            self.ingress_state = 'discard'
+            return
+        self.packet = {'header': header, 'beats': []}
         if tlast:
             self._length_error()
 
@@ -509,19 +508,12 @@ class SigxModel:
             self._length_error()
             return
         self.packet = None
-        if packet['enabled']:
-            self.count('PKT_ACCEPTED')
-            self._combine(packet)
-        else:
-            self.count('PKT_DISABLED')
+        self.count('PKT_ACCEPTED')
+        self._combine(packet)
 
     def _length_error(self):
-        packet = self.packet
         self.packet = None
         self.count('PKT_LEN_ERR')
-        if not packet['enabled']:
-            self.warn('length error in a disabled packet')
-            return
         if self.copy_sum is not None:
             self.count('COPY_DROP')
             self.copy_sum = None
