@@ -83,3 +83,50 @@ proc repair_hold_rounds {margin max_rounds} {
     }
     bar_hold_cells
 }
+
+# a hold miss that repair leaves where the whole path runs through cells that setup-critical paths
+# share (the ingress state flops behind ing_tuser): a delay cell goes on the input of the path nearest
+# the endpoint whose own setup slack takes the delay with reserve to spare, one miss at a time, until
+# the worst hold slack is positive
+proc patch_hold {margin reserve max_cells parasitics} {
+    free_hold_cells
+    set delay_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
+    estimate_parasitics $parasitics
+    for {set count 0} {$count < $max_cells} {incr count} {
+        set path_end [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path_end eq ""} {
+            break
+        }
+        set slack [get_property $path_end slack]
+        if {$slack >= 0} {
+            break
+        }
+        set need [expr {$margin - $slack}]
+        set pins {}
+        foreach point [get_property $path_end points] {
+            lappend pins [get_property $point pin]
+        }
+        set chosen ""
+        foreach pin [lreverse $pins] {
+            if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock]} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            if {$setup ne "INF" && $setup >= $need + $reserve} {
+                set chosen $pin
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            puts [format "patch_hold: no input on the path to %s takes %.1f ps" [get_full_name [lindex $pins end]] $need]
+            break
+        }
+        insert_buffer -buffer_cell $delay_cell -load_pins $chosen \
+            -buffer_name hold_patch_$count -net_name hold_patch_net_$count
+        estimate_parasitics $parasitics
+        puts [format "patch_hold: delay cell before %s (setup slack %.1f ps), hold %.1f ps before" \
+            [get_full_name $chosen] $setup $slack]
+    }
+    bar_hold_cells
+    return $count
+}
