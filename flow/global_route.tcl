@@ -33,9 +33,11 @@ source flow/hold_repair.tcl
 hold_profile "at global route, before hold repair"
 repair_hold_rounds 10 3
 hold_profile "at global route, after hold repair"
+# the patch's cells and nets must be made inside the incremental session, since the router knows
+# only the nets that it saw at its start or was told of since
+global_route -start_incremental
 patch_hold 10 30 8 -placement
 hold_profile "at global route, after the hold patch"
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
