@@ -64,8 +64,8 @@ load_ff = 10
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_reset_sync.stage1"]
-modes = ["func"]
-reason = "the core reset is asynchronous and enters only the two-flop reset synchronizer"
+modes = ["func", "shift"]
+reason = "the core reset is asynchronous and enters only the two-flop reset synchronizer; in shift its first stage still samples core_rst_n on its functional input, which scan_en no longer hides, while scan_mode holds the synchronized reset inactive"
 
 [[crossing]]
 scheme = "synchroniser"
