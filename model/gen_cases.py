@@ -1439,6 +1439,26 @@ def around(rng, radios=(4, 5)):
     return interleave([[simple(rng, radio, fmt=EHT if radio % 2 else HE, bw=radio % 3)] for radio in radios])
 
 
+def compressed_ends(rng, segment, plans):
+    # he sig-b compression at 20 or 40 MHz, the last symbol cut to two payload beats or sent
+    # as symbol 5, then the next compressed ppdu on the same queues
+    for radio, bw, mcs, total, symbols, end, next_bw, next_total in plans:
+        early = Ppdu(rng, radio, HE, bw, 1, mcs).set_full(total).finish(symbols=symbols)
+        early.clean = False
+        packets = early.all_packets()
+        for packet in packets:
+            if packet['symbol'] != symbols - 1:
+                continue
+            if end == 'cut':
+                truncated(packet, 2)
+            else:
+                header = packet['beats'][0]
+                packet['beats'][0] = (1, 0, (header[2] & ~(31 << 13)) | 5 << 13)
+        following = full_ppdu(rng, radio, HE, next_bw, 1, 1, total=next_total)
+        assert following.ts != early.ts
+        segment.add(packets + following.all_packets())
+
+
 def build_malformed():
     rng = random.Random(106)
     run = Run('malformed')
@@ -1633,6 +1653,51 @@ def build_malformed():
     segment.add_items([('H', 1)]).add(interleave(filler)).add_items([('G', 3000)])
     segment.add([early.packet(0, 0, 0), truncated(early.packet(0, 0, 1), 2)]).add_items([('G', 3000)])
     segment.add(following.all_packets()).add_items([('G', 2000), ('H', 0)])
+
+    # he sig-b compression takes its count from the header of symbol 0, so at an early end
+    # no block waits on a count: a partly filled user block is dropped and counted. the ppdus
+    # end in a single block by a cut symbol and the next ppdu's symbol 0 (radio 0), by a
+    # sequence break (radio 1) and before a 40 MHz ppdu (radio 4), in a pair block (radio 2),
+    # and at 40 MHz in both (radio 3). on radio 5 only padding is partly filled
+    rng = random.Random(130)
+    segment = run.segment()
+    compressed_ends(rng, segment, [(0, 0, 0, 3, 4, 'cut', 0, 2), (1, 0, 0, 3, 4, 'break', 0, 2),
+                                   (2, 0, 2, 4, 2, 'cut', 0, 2), (3, 1, 2, 7, 2, 'cut', 1, 4),
+                                   (4, 0, 0, 3, 4, 'cut', 1, 4), (5, 0, 0, 3, 5, 'cut', 0, 2)])
+
+    # early ends while the record queue is full, so the decoders stop before the common
+    # blocks and the counts stay out. an he candidate kept at the end of its ppdu by an eht
+    # symbol 0 (radio 2) and an eht candidate by an he symbol 0 (radio 6) keep their own
+    # format, and a compressed ppdu (radio 0) still drops its partly filled block
+    segment = run.segment()
+    filler = [[full_ppdu(rng, radio, HE, 0, 1, 5, total=8) for _ in range(7)] for radio in (1, 3, 4, 5, 7)]
+    assert sum(ppdu.channels[0].count for stream in filler for ppdu in stream) == 280
+
+    # bits are picked so that a single block decoded over the other format's length fails
+    # its crc. the he block over 32 steps decodes right with a 0 in the next step, and its
+    # crc check over one bit more then fails when the first crc bit is 1. the eht block
+    # over 31 steps stops before its tail, and decodes wrong only when its last crc bit is
+    # 1, since the last data bit that its crc check leaves out never reaches the crc
+    while True:
+        he = Ppdu(rng, 2, HE, 0, 0, 1).set_ofdma({0: [192]}, {0: 0})
+        if he.channels[0].stream[18 + 21]:
+            break
+    assert he.channels[0].layout == [('common1', 0, 18), ('user', 18, 31)]
+    he.channels[0].stream.append(0)
+    he.finish(symbols=2)
+    eht = Ppdu(rng, 2, EHT, 0, 0, 1).set_ofdma({0: [64]}, {0: 0}).finish()
+    while True:
+        reverse = Ppdu(rng, 6, EHT, 0, 0, 0).set_ofdma({0: [64]}, {0: 0})
+        if reverse.channels[0].stream[36 + 25]:
+            break
+    assert reverse.channels[0].layout == [('common1', 0, 36), ('user', 36, 32)]
+    reverse.finish(symbols=4)
+    segment.add_items([('H', 1)]).add(interleave(filler)).add_items([('G', 3000)])
+    packets = reverse.all_packets()
+    segment.add(packets[:3] + [truncated(packets[3], 2)] + simple(rng, 6).all_packets())
+    compressed_ends(rng, segment, [(0, 0, 0, 3, 4, 'cut', 0, 2)])
+    segment.add([he.packet(0, 0, 0), truncated(he.packet(0, 0, 1), 2)]).add_items([('G', 3000)])
+    segment.add(eht.all_packets()).add_items([('G', 2000), ('H', 0)])
 
     # one-beat headers with tlast while CTRL.ENABLE is 0, one of them invalid
     rng = random.Random(129)

@@ -334,6 +334,7 @@ module sigx_softbuf_fill (
   logic [3:0]         header_old_room_limit;
   logic [3:0]         header_old_row_limit;
   logic               header_old_dispose;
+  logic [2:0]         header_old_class;
   logic               header_mode_count;
   logic [6:0]         header_mode_blocks;
   logic               header_mode_odd;
@@ -357,7 +358,6 @@ module sigx_softbuf_fill (
   logic         old_odd;
   logic [6:0]         old_length;
   logic               old_padding;
-  logic               appended;
   logic               old_user;
   logic               old_reached;
   logic               old_single;
@@ -686,12 +686,12 @@ module sigx_softbuf_fill (
     // the header count of a ppdu comes from its symbol 0
     counted_in_header = entry_header[8:7] == 2'd1;
     {mode_blocks, mode_odd} = header_count(entry_header[3], entry_header[6:4], entry_header[11:9], entry_header[26:24]);
-    {stored_blocks, stored_odd} = header_count(entry_header[3], entry_header[6:4], entry_header[11:9], entry_state.user_count);
+    // the open ppdu's own format and bandwidth, since a symbol that ends it carries another ppdu's header
+    {stored_blocks, stored_odd} = header_count(entry_state.eht, entry_state.bandwidth, entry_header[11:9], entry_state.user_count);
 
-    // the open ppdu's count: its header's for one more symbol of it, else the count state
-    appended = !entry_touch && entry_open && entry_header[17:13] != 5'd0 && follows && same_ppdu;
+    // the open ppdu's count: the user count of its symbol 0 when counted in the header, else the count state
     if (entry_state.mode == 2'd1) begin
-      old_known = appended;
+      old_known = 1'b1;
       old_blocks = stored_blocks;
       old_odd = stored_odd;
     end else begin
@@ -811,6 +811,7 @@ module sigx_softbuf_fill (
     header_old_room_limit <= room_clamp(old_room);
     header_old_row_limit <= row_clamp(old_beyond, 6'd32 - {1'b0, entry_state.steps[4:0]});
     header_old_dispose <= entry_state.steps != 6'd0 && (old_padding || old_reached);
+    header_old_class <= block_class(entry_state.eht, entry_state.bandwidth, entry_state.mode, entry_state.kind, old_known);
     header_mode_count <= counted_in_header;
     header_mode_blocks <= mode_blocks;
     header_mode_odd <= mode_odd;
@@ -1036,8 +1037,10 @@ module sigx_softbuf_fill (
     end
 
     // the open ppdu ends before a new one starts or the symbol is dropped; a user block
-    // whose length waits on the count is kept as a candidate, as at a last symbol
+    // whose length waits on the count is kept as a candidate, as at a last symbol. The
+    // context header is the ending symbol's by now, so the class is the open ppdu's own
     if (do_end) begin
+      push_class_now = header_old_class;
       if (fill_steps != 6'd0) begin
         if (padding_r) begin
           free_now = 1'b1;
