@@ -95,7 +95,7 @@ Pins on the east and west edges are on M4 and pins on the north and south edges 
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on M9. The block's grid has rails on M1 and M2, straps on M5 and M6 at a 5.4 um pitch, narrow M7 straps at 10.8 um, and a power-only mesh of 1.6 um straps on M8 and M9 at a 10.8 um pitch, which the top level joins from above over 14 pins a net. The macros' M4 rails join M5 straps over them. The specification gives the block at most 3% static drop on each rail, and the top level's own drop adds to it, so the chip's budget must hold both. On the database that is handed off (run 16), sign-off measured a static drop of 2.18% on VDD and 1.94% on VSS with the workload's power (107.8 mW) and ideal supplies at the M9 pins. Both figures are estimates, since the macro powers rest on typical-only views.
+``VDD`` and ``VSS`` are pins on M9. The block's grid has rails on M1 and M2, straps on M5 and M6 at a 5.4 um pitch, narrow M7 straps at 10.8 um, and a power-only mesh of 1.6 um straps on M8 and M9 at a 10.8 um pitch, which the top level joins from above over 14 pins a net. The macros' M4 rails join M5 straps over them. The specification gives the block at most 3% static drop on each rail, and the top level's own drop adds to it, so the chip's budget must hold both. On the database that is handed off (run 17), sign-off measured a static drop of 2.18% on VDD and 1.94% on VSS with the workload's power (108.2 mW) and ideal supplies at the M9 pins. Both figures are estimates, since the macro powers rest on typical-only views.
 
 Trace bus
 ---------
@@ -105,7 +105,7 @@ The trace bus (512 data and 16 sideband bits north to south, 8 credit bits south
 Test
 ----
 
-In shift mode all three clocks run at 100 MHz with ``scan_mode`` held high. ``scan_en`` is high while the chains shift, and sign-off times it in shift mode against its 3.0 ns budget to the SE pins of the scan flops and the test enables of the clock gates. The 32 chains enter on ``scan_in`` and leave on ``scan_out`` at the south edge. ``scan_mode`` holds the core's synchronized reset inactive. Each chain holds 834 to 838 flops, and a chain changes clock domain only through a lockup latch (262 in all), in run 16's final database (``scripts/scan_chains.py``). Every flop's scan output is its inverted ``QN``, so a chain inverts at each flop. A chain starts and ends on ``core_clk`` flops.
+In shift mode all three clocks run at 100 MHz with ``scan_mode`` held high. ``scan_en`` is high while the chains shift, and sign-off times it in shift mode against its 3.0 ns budget to the SE pins of the scan flops and the test enables of the clock gates. The 32 chains enter on ``scan_in`` and leave on ``scan_out`` at the south edge. ``scan_mode`` holds the core's synchronized reset inactive. Each chain holds 835 to 837 flops, and a chain changes clock domain only through a lockup latch (234 in all), in run 17's final database (``scripts/scan_chains.py``). Every flop's scan output is its inverted ``QN``, so a chain inverts at each flop. A chain starts and ends on ``core_clk`` flops.
 
 Views
 -----

@@ -161,4 +161,14 @@ Every run of the flow that decided something, newest last. Slack is setup slack 
      - 56,216 after iteration 0 (73.8 minutes on 12 threads, 41.1 GB), cut there; sign-off: 32,876 routing violations, 6,272 shorts, 2,284 LVS shorts, 17 of 20 deck items failing
      - 28,519 um2 at global route, die 155.52 x 311.04 um
 
-Slack of run 3 is after the clock tree, with propagated clocks and estimated wires; of runs 4 and 10, after placement with ideal clocks; of runs 5 to 9, at global route with propagated clocks and global-route wires. Records: :doc:`trial_placement` (run 1), :doc:`buffer_rework` (run 2), :doc:`first_pass` (run 3), :doc:`placement_fixes` (run 4), :doc:`full_rebuild` (run 5), :doc:`first_route` (run 6), :doc:`first_signoff` (run 7), :doc:`macro_clock_rebuild` (run 7's whole sign-off and run 8), :doc:`flat_synthesis` (runs 9 and 10), :doc:`leaf_order` (run 11), :doc:`reworked_units` and :doc:`run12_signoff` (run 12), :doc:`run13_signoff` (run 13), :doc:`run14_signoff` (run 14), :doc:`run15_signoff` (run 15), :doc:`run16_signoff` (run 16), with :doc:`gds_wires` and :doc:`route_steps`.
+   * - 17
+     - 7b95625 (RTL), 5b88dbf (constraints and flow)
+     - final database, GDS, views and a whole sign-off run, on the route cut after the router's iteration 0
+     - +0.04 at global route; -52.08 after the tree; +0.07 at placement; +0.03 after the final stage
+     - 0 at global route
+     - +4.92 ps at global route, with three delay cells from the hold patch; +2.97 ps after the final stage
+     - 0
+     - 55,384 after iteration 0 (60.4 minutes on 12 threads, 41.3 GB), cut there; sign-off: 31,958 routing violations, 6,140 shorts, 2,253 LVS shorts, 16 of 19 deck items failing
+     - 28,626 um2 at global route, die 155.52 x 311.04 um
+
+Slack of run 3 is after the clock tree, with propagated clocks and estimated wires; of runs 4 and 10, after placement with ideal clocks; of runs 5 to 9, at global route with propagated clocks and global-route wires. Records: :doc:`trial_placement` (run 1), :doc:`buffer_rework` (run 2), :doc:`first_pass` (run 3), :doc:`placement_fixes` (run 4), :doc:`full_rebuild` (run 5), :doc:`first_route` (run 6), :doc:`first_signoff` (run 7), :doc:`macro_clock_rebuild` (run 7's whole sign-off and run 8), :doc:`flat_synthesis` (runs 9 and 10), :doc:`leaf_order` (run 11), :doc:`reworked_units` and :doc:`run12_signoff` (run 12), :doc:`run13_signoff` (run 13), :doc:`run14_signoff` (run 14), :doc:`run15_signoff` (run 15), :doc:`run16_signoff` (run 16), :doc:`run17_signoff` (run 17), with :doc:`gds_wires` and :doc:`route_steps`.
