@@ -88,7 +88,7 @@ Both slew misses lie on nets that the cut route runs on M2 and M3. ``net46563``,
 
 The port skew of ``cap_clk`` is at the trace port registers: ``u_trace.trace_credit_out[1]`` is clocked at 523 ps against a mean of 323 ps at SS. The port registers of ``core_clk`` pass the check on this tree.
 
-Own checks on the final database: floorplan 0 misses, SLVT 4.28% of 121,524 cells, scan chains 32 of 835 to 837 flops with 234 lockup latches, scan shift 32 of 32, macro clocks 12 of 12, the withdrawn-shape check and the views check (9 views).
+Own checks on the final database: floorplan 0 misses, SLVT 4.28% of 121,524 cells, scan chains 32 of 835 to 837 flops with 234 lockup latches, scan shift 32 of 32, macro clocks 12 of 12, the withdrawn-shape check and the views check (9 views). With rows for the slew misses and run 17's port skew on the pending list, ``signoff run --only electrical,clocks`` on the same database reports both checks as open (33 minutes on 6 jobs).
 
 Not done
 --------

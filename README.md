@@ -21,7 +21,7 @@ Run 17's whole sign-off ended FAIL, with clocks and electrical failing and size,
 - Clocks: port skew of `cap_clk` at the trace port registers is 200.2 ps against 62.5 ps at SS, while `core_clk` now passes. Clock slew at TT reaches 98.7 ps on 85 register clock pins (limit 60 ps), the worst on a gated clock net of the RU map that the cut route runs over 98 um, mostly on M3.
 - Electrical: one net of 92 loads from a placement buffer in the combiner is routed over 92 um of M2 and M3, and 23 of its pins see up to 0.3277 ns of slew at FF (limit 0.32 ns).
 
-Both slew misses sit on wires of the cut route, while the port skew comes from the tree. Every item is listed in [signoff/pending](signoff/pending) with its reason.
+Both slew misses sit on wires of the cut route, while the port skew comes from the tree. Every item is listed in [signoff/pending](signoff/pending) with its reason. With those rows, `signoff run --only electrical,clocks` on the same database reports both checks as open.
 
 The final stage read setup -37.47 ps and hold -4.34 ps on the extracted wires and ended at +0.03 ps and +2.97 ps, with 488 cells changed to another threshold voltage (461 for timing, 2 for slew, 25 for clock slew). Own checks on the final database pass: floorplan, SLVT 4.28% of 121,524 cells, scan chains (32 of 835 to 837 flops, 234 lockup latches), scan shift 32 of 32, macro clocks 12 of 12, the withdrawn-shape check and the views check (9 views).
 
@@ -129,4 +129,4 @@ make wire-ends     # the final stage's wire-end step alone, on a final database 
 make cases         # regenerate tests/cases from the model
 ```
 
-Detailed routing needs about 42 GB of memory on 12 threads (with jemalloc, which the route stage takes where the machine has it); on a smaller machine, add swap before `make route`. The test command is `make test`. CI (`.ci/run`) runs it on every landing, then the flow through global placement and scan stitching, `signoff run --early` on the stitched database, the floorplan check with its self-test on a broken copy, the unknown-state check with its self-test, the undefined-lane check (`make lanes`) with its self-test, the scan scripts on a small hand-written case with their self-tests, the SLVT check's self-test, the withdrawn-shape check with its self-test and the macro clock check's self-test. A run of `.ci/run` on a clean clone of commit 0a72e18 passed its 15 steps with 4 cores, beside the router.
+Detailed routing needs about 42 GB of memory on 12 threads (with jemalloc, which the route stage takes where the machine has it); on a smaller machine, add swap before `make route`. The test command is `make test`. CI (`.ci/run`) runs it on every landing, then the flow through global placement and scan stitching, `signoff run --early` on the stitched database, the floorplan check with its self-test on a broken copy, the unknown-state check with its self-test, the undefined-lane check (`make lanes`) with its self-test, the scan scripts on a small hand-written case with their self-tests, the SLVT check's self-test, the withdrawn-shape check with its self-test and the macro clock check's self-test. A run of `.ci/run` on a clean clone of commit 78b08ef passed its 15 steps with 8 cores.
